@@ -2,6 +2,7 @@
   "top": "pdcch_decoder",
   "files": [
     "rtl/clock_gate.v",
+    "rtl/test_gate.v",
     "rtl/reset_synchronizer.v",
     "rtl/path_memory.v",
     "rtl/channel_buffer.v",

@@ -40,6 +40,7 @@
     "top": "pdcch_decoder_tb",
     "files": [
       "rtl/clock_gate.v",
+      "rtl/test_gate.v",
       "rtl/reset_synchronizer.v",
       "rtl/hashing_table.v",
       "rtl/hash_multiplier.v",

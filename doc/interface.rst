@@ -122,7 +122,7 @@ Top ports
    * - ``scan_en``
      - in
      - 1
-     - scan shift enable; also the test enable of every clock gate
+     - scan shift enable, qualified by ``scan_mode``; also the test enable of every clock gate
    * - ``scan_mode``
      - in
      - 1
@@ -136,8 +136,11 @@ Top ports
      - 18
      - scan chain outputs, numbered as ``scan_in``; low in functional mode
 
-``scan_en`` and ``scan_mode`` must be low in functional operation. The chains are stitched after
-synthesis, so in the RTL the scan outputs are tied low.
+``scan_en`` and ``scan_mode`` must be low in functional operation. ``scan_en`` takes effect only while
+``scan_mode`` is high, and every ``scan_out`` bit is held low while ``scan_mode`` is low, so a toggling
+``scan_en`` or chain has no effect at the ports in functional operation. The chains are stitched after
+synthesis, so in the RTL the chain ends are tied low. In scan shift both inputs are high and each chain
+shifts one bit a ``clk`` cycle, without a pipeline stage on ``scan_en`` or ``scan_out``.
 
 Clocks and the AXI phase
 ------------------------

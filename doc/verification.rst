@@ -34,13 +34,33 @@ test:
 
 After each slot the bench reads ``STATUS``, ``ERROR`` and ``DROP_COUNT`` (all clear in a normal slot),
 and ``ENGINE_MAX`` and ``ENGINE_LAST`` of every engine. ``ENGINE_MAX`` must be at least the decode
-cycles of every DCI header of that engine, no longer than the slot, and 0 on a second read.
+cycles of every DCI header of that engine, no longer than the slot, and 0 on a second read. In a
+slot where every decoding gives a DCI, ``ENGINE_MAX`` must equal the longest of the engine's headers,
+and ``ENGINE_LAST`` must equal one of them (the output order is free, so the bench does not know
+which one was last).
+
+Noisy DCIs
+----------
+
+Most DCIs of the cases are sent at high SNR, where path 0 of the list wins at every bit and the other
+paths could be wrong without any effect on the output. The cases ``dense`` and ``dense_repetition``
+therefore also carry DCIs at an amplitude of 3.5 to 10 against a noise sigma of 8. The generator draws
+the noise of each one again until the model shows one of two properties, and keeps only DCIs that
+the model still detects:
+
+* list size 2 loses the DCI that list size 4 finds, so paths 2 and 3 carry the result at some bit;
+* a path that failed a distributed CRC bit ends with a smaller metric than the reported path, so the
+  fail flags decide the result.
+
+Both cases give a DCI on every decoding and about ten DCIs to each engine, so each of the eight
+engines sees noisy DCIs, back-to-back decodings with other code lengths and frozen sets, and RNTI
+masks and RNTI indices that change from one decoding to the next.
 
 Runs
 ----
 
-Cycles and times are for the whole run on the RTL, one thread. The twelve runs take about 18 s
-together (16 s in the sign-off tool).
+Cycles and times are for the whole run on the RTL, one thread. The twelve runs take about 19 s of
+simulation together in the sign-off tool, and about 25 s with other jobs on the machine.
 
 .. list-table::
    :header-rows: 1
@@ -57,15 +77,16 @@ together (16 s in the sign-off tool).
      - 3,494
      - 0.3
    * - ``+test=interleaved``
-     - cases ``interleaved`` and ``overlap``
+     - cases ``interleaved``, ``overlap`` and ``dense``
      - DR-2, DR-17
-     - 9,040
-     - 0.6
+     - 22,278
+     - 1.3
    * - ``+test=workload``
-     - case ``workload`` with returns in 1 to 4 cycles and ``dci_ready`` high, prints the figures
+     - case ``workload`` with returns in 1 to 4 cycles and ``dci_ready`` high, prints the figures,
+       then case ``dense_repetition`` with the same returns, so fills run ahead of the decodings
      - DR-1, DR-11, DR-16
-     - 15,720
-     - 1.1
+     - 28,188
+     - 1.6
    * - ``+test=extremes``
      - cases ``extremes`` and ``overflow``, then the hashing sweep below
      - DR-1, DR-3, DR-4, DR-21
@@ -82,18 +103,22 @@ together (16 s in the sign-off tool).
      - 9,288
      - 0.9
    * - ``+test=stall``
-     - cases ``workload`` and ``extremes`` with ``dci_ready`` low for 400 to 3,000 cycles at a time,
-       bursty returns, and every ``ENGINE_MAX`` read throughout the slot
+     - cases ``workload``, ``dense_repetition`` and ``extremes`` with ``dci_ready`` low for 400 to
+       3,000 cycles at a time and bursty returns, with every ``ENGINE_MAX`` read throughout the first
+       two slots
      - DR-6, DR-16
-     - 25,422
-     - 2.0
+     - 45,690
+     - 3.0
    * - ``+test=core_reset``
      - core reset of 48 cycles with eight requests outstanding and their returns landing during the
        reset, a register write held through it, three returns with nothing outstanding after it, a
-       clean slot, then a core reset that cuts a DCI packet after its header, and a clean slot
+       clean slot, then a core reset that cuts a DCI packet after its header, and a clean slot. Then
+       two core resets in the middle of decoding, each followed by the same case in full: ``dense``
+       after its fourth DCI (the AL 1 codes decoding) and ``dense_repetition`` after its 40th (the
+       N = 512 decodings in every engine), with a random delay of up to 400 cycles
      - DR-5, DR-7, DR-9, DR-19
-     - 9,968
-     - 0.8
+     - 43,408
+     - 2.3
    * - ``+test=axi_reset +axi_phase=1``
      - AXI reset of 8 AXI cycles in each core cycle of a read and of a write while a slot runs, with
        a register access right after each, then the slot ends normally
@@ -120,7 +145,8 @@ together (16 s in the sign-off tool).
      - 11,722
      - 0.8
 
-``+test=case +case=NAME`` plays any single case and is meant for debugging.
+``+test=case +case=NAME`` plays any single case and is meant for debugging. ``+show`` prints every DCI
+header as it is taken, with its engine and decode cycles.
 
 The hashing sweep plays 20 slots with an all-zero CORESET image. Each of the four carriers has a
 UE-specific search space with one AL 1 candidate on each of CORESETs 0, 1 and 2 (durations 1, 2 and
@@ -168,15 +194,13 @@ Line and branch coverage over all runs pass the 90% bars. The branches that rema
 Open points
 -----------
 
-* The mutant check does not run yet. Its netlist writes a variable indexed part-select on the left of
-  an assignment as a read of a narrow vector at a negative base (for example ``d[-7 +: 28]``).
-  Verilator 5.046 places the in-range bits of such a read wrongly, while Icarus follows IEEE 1800
-  clause 11.5.1. In ``fill_sequencer`` this zeroes the cursors of repetition copies 1 to 3, so the
-  ``workload`` and ``stall`` runs lose two AL 8 and AL 16 DCIs on that netlist although the RTL is
-  correct. Writing the cursors as explicit slices per copy, or as a small array, avoids the construct.
-* The stall run holds at most 17 DCI packets, which the collector may absorb without stopping the
-  chain. A case with a DCI in most of 80 candidates would make sure that the stop reaches every hop
-  (DR-6).
+* The mutant check catches 27 of 30 mutants (90%, bar 85%) and 17 of 20 in control logic (85%, bar
+  70%) with the runs above. The six survivors need a port-visible effect that no run gives yet: a
+  stuck leaf LLR bit of one list path, a Gold sequence jump bit, the frozen-set walk, a partial-sum
+  word match, a bundle-skip step of the fill sequencer, and a lost reset of the CRC start state.
+* The stall run holds 73 DCI packets of case ``dense_repetition`` in one slot, 39 of them with three
+  or four beats, so the stop reaches every hop (DR-6). The bench cannot see from the ports how deep the
+  stop went.
 * The LLR latency of DR-1 is inside the block and is measured by its own script, not at the ports.
   DR-8 and DR-12 to DR-15 are physical findings and have no bench run.
 * Writes to read-only registers are not checked, because the specification gives no response for

@@ -12,7 +12,8 @@ if __package__ in (None, ""):
 
 from model import registers as reg
 from model.coreset import candidate_addresses, coreset_addresses
-from model.decoder import CRC_FAILED, DETECTED, REJECT_CRC, REJECT_THRESHOLD
+from model.decoder import CRC_FAILED, DETECTED, REJECT_CRC, REJECT_THRESHOLD, ListDecoder, decode
+from model.demapper import fill, recover
 from model.enumerator import enumerate_slot
 from model.polar import PUNCTURING, REPETITION, SHORTENING
 from model.slot import run_slot
@@ -24,6 +25,7 @@ MODE_NAMES = {REPETITION: "rep", PUNCTURING: "punct", SHORTENING: "short"}
 OUTCOME_NAMES = {DETECTED: "detected", REJECT_CRC: "early_crc", REJECT_THRESHOLD: "threshold", CRC_FAILED: "crc_failed"}
 BUNDLE_CODES = {2: 0, 3: 1, 6: 2}
 HIGH_SNR = (20.0, 4.0)
+SEARCH_ATTEMPTS = 200
 
 
 def bits_hex(bits):
@@ -94,9 +96,12 @@ class Case:
 
     # STIMULUS
 
-    def send(self, carrier, space, level, m, size_index, rnti_index, snr=HIGH_SNR, payload=None, note=""):
+    # want: None, "list" (list size 2 misses the DCI that list size 4 finds) or "failed" (a path that
+    # failed a distributed CRC bit ends with a smaller metric than the reported one); the noise is
+    # drawn again until the model shows that property
+    def send(self, carrier, space, level, m, size_index, rnti_index, snr=HIGH_SNR, payload=None, note="", want=None):
         self.transmissions.append(dict(carrier=carrier, space=space, level=level, m=m, size_index=size_index,
-                                       rnti_index=rnti_index, snr=snr, payload=payload, note=note))
+                                       rnti_index=rnti_index, snr=snr, payload=payload, note=note, want=want))
 
     def expect(self, carrier, space, level, m, size_index, outcome, final_metric=None):
         self.expectations.append((carrier, space, level, m, size_index, outcome, final_metric))
@@ -131,16 +136,22 @@ class Case:
         for entry in self.transmissions:
             decoding = self.find(decodings, entry["carrier"], entry["space"], entry["level"], entry["m"],
                                  entry["size_index"])
-            payload = entry["payload"]
-            if payload is None:
-                payload = self.rng.integers(0, 2, decoding.a).tolist()
-            bits = transmit_bits(payload, decoding.rnti[entry["rnti_index"]], decoding)
             addresses = candidate_addresses(decoding.coreset, decoding.first_cce, decoding.level)
             for earlier, earlier_addresses in used:
                 if earlier_addresses & set(addresses):
                     earlier["overwritten"] = True
             used.append((entry, set(addresses)))
-            modulate(image, addresses, bits, self.rng, *entry["snr"])
+            for attempt in range(SEARCH_ATTEMPTS):
+                payload = entry["payload"]
+                if payload is None:
+                    payload = self.rng.integers(0, 2, decoding.a).tolist()
+                bits = transmit_bits(payload, decoding.rnti[entry["rnti_index"]], decoding)
+                modulate(image, addresses, bits, self.rng, *entry["snr"])
+                if entry["want"] is None or shows(entry["want"], decoding, addresses, image, payload):
+                    break
+            else:
+                raise ValueError("%s: no noise draw with property %s for carrier %d, space %d, AL %d, m %d"
+                                 % (self.name, entry["want"], entry["carrier"], entry["space"], entry["level"], entry["m"]))
             self.sent.append((decoding, entry, payload))
         self.image = image
         self.outcomes, self.beats, self.overflow = run_slot(image, self.register_image, trace=True)
@@ -203,6 +214,20 @@ class Case:
         lines.append("")
         lines.append(outcome_totals(self.outcomes, self.overflow))
         return "\n".join(lines) + "\n"
+
+
+def shows(want, decoding, addresses, image, payload):
+    d = recover(decoding, fill(decoding, addresses), image)
+    arguments = (decoding.n, decoding.k, decoding.e, decoding.mode, decoding.rnti, decoding.rnti_mask, decoding.threshold)
+    decoder = ListDecoder(*arguments)
+    result = decoder.run(d)
+    if not result.detected or result.payload != payload:
+        return False
+    if want == "list":
+        short = decode(d, *arguments, list_size=2)
+        return not short.detected or short.payload != payload
+    reported = min(path.metric for path in decoder.paths if not path.fail)
+    return any(path.fail and path.metric < reported for path in decoder.paths)
 
 
 def key(decoding):
@@ -393,7 +418,64 @@ def case_overflow():
     return case
 
 
-CASES = [case_basic, case_interleaved, case_workload, case_extremes, case_early_reject, case_rnti, case_overlap, case_overflow]
+def dense_case(name, seed, repetition):
+    # Every decoding carries a DCI: each search space has one aggregation level and one size on a CORESET
+    # of its own, and its candidates never share a CCE
+    case = Case(name, seed=seed)
+    rntis = [[0x4B3D, 0x0A51, 0x7E02, 0xC3C3], [0xB00F, 0x3141, 0x5926, 0x0001],
+             [0x7FFF, 0x8000, 0x2468, 0xE4E4], [0x96A5, 0x1F1F, 0x0C0C, 0xF00D]]
+    coresets = [
+        [dict(n_rb=96, duration=2, base=0x0000, n_id=17),
+         dict(n_rb=48, duration=3, base=0x0E00, n_id=40000, interleaved=True, bundle=3, rows=2, shift=5),
+         dict(n_rb=96, duration=1, base=0x1900, n_id=2, interleaved=True, bundle=6, rows=2, shift=1)],
+        [dict(n_rb=96, duration=2, base=0x4000, n_id=1023, interleaved=True, bundle=6, rows=2, shift=7),
+         dict(n_rb=72, duration=1, base=0x4E00, n_id=555, interleaved=True, bundle=2, rows=3, shift=40),
+         dict(n_rb=48, duration=2, base=0x5400, n_id=32768, interleaved=True, bundle=2, rows=6, shift=9)],
+        [dict(n_rb=96, duration=2, base=0x8000, n_id=65535, interleaved=True, bundle=2, rows=6, shift=3),
+         dict(n_rb=90, duration=3, base=0x8E00, n_id=12345, interleaved=True, bundle=6, rows=3, shift=100),
+         dict(n_rb=48, duration=2, base=0xA200, n_id=4660)],
+        [dict(n_rb=96, duration=3, base=0xC000, n_id=21845, interleaved=True, bundle=3, rows=6, shift=200),
+         dict(n_rb=36, duration=2, base=0xD500, n_id=43690),
+         dict(n_rb=96, duration=2, base=0xDB00, n_id=7, interleaved=True, bundle=6, rows=2, shift=0)]]
+    # (CORESET, UE-specific, RNTI mask, level, M, A, amplitude of the noisy DCIs at sigma 8)
+    spaces = [
+        [(0, True, 0x1, 4, 8, 140, 4.5), (1, False, 0x6, 1, 8, 20, 8.0), (2, True, 0xF, 8, 2, 90, 4.0)],
+        [(0, True, 0x9, 4, 8, 100, 6.0), (1, True, 0x7, 1, 8, 47, 10.0), (2, False, 0x2, 16, 1, 140, 3.5)],
+        [(0, False, 0x3, 4, 8, 64, 4.5), (1, False, 0xE, 1, 8, 33, 9.0), (2, True, 0x5, 2, 4, 60, 7.0)],
+        [(0, True, 0xB, 4, 8, 121, 4.5), (1, True, 0xF, 1, 8, 12, 7.0), (2, True, 0x8, 2, 8, 72, 7.0)]]
+    if repetition:
+        spaces[2][2] = (2, True, 0x5, 8, 2, 60, 3.5)
+        spaces[3][2] = (2, True, 0x8, 8, 4, 72, 3.5)
+    for c in range(4):
+        case.carrier(c, slot=[13, 27, 54, 71][c], rnti=rntis[c])
+        for p, settings in enumerate(coresets[c]):
+            case.coreset(c, p, **settings)
+        for s, (p, ue_specific, mask, level, count, size, amplitude) in enumerate(spaces[c]):
+            counts = [0] * 5
+            counts[(1, 2, 4, 8, 16).index(level)] = count
+            case.space(c, s, coreset=p, ue_specific=ue_specific, rnti_mask=mask, counts=counts, sizes=[size, 0])
+            members = [r for r in range(4) if (mask >> r) & 1]
+            for m in range(count):
+                rnti_index = members[(m + c) % len(members)]
+                want = None
+                noisy = (m + s + c) % 3 != 0 if repetition else (m + s + c) % 3 == 1
+                if noisy and size <= 100:
+                    want = "list" if (m + c) % 2 else "failed"
+                snr = (amplitude, 8.0) if want else HIGH_SNR
+                note = {None: "", "list": "lost at list size 2", "failed": "a failed path ends ahead"}[want]
+                case.send(c, s, level, m, 0, rnti_index, snr=snr, want=want, note=note)
+    return case
+
+
+def case_dense():
+    return dense_case("dense", 909, repetition=False)
+
+
+def case_dense_repetition():
+    return dense_case("dense_repetition", 909, repetition=True)
+
+
+CASES = [case_basic, case_interleaved, case_workload, case_extremes, case_early_reject, case_rnti, case_overlap, case_overflow, case_dense, case_dense_repetition]
 
 
 # COMMANDS

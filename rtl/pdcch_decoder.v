@@ -43,6 +43,18 @@ module pdcch_decoder (
   output wire [17:0] scan_out
 );
 
+  // SCAN ENABLE
+  // Scan signals pass only in test mode, so functional timing never sees them
+  wire        scan_enable;
+  wire [17:0] chain_scan_in;             // chain starts behind the test gates
+  wire [17:0] chain_scan_out;            // chain ends ahead of the test gates
+
+  test_gate u_scan_enable_gate (
+    .data      (scan_en),
+    .scan_mode (scan_mode),
+    .gated     (scan_enable)
+  );
+
   // AXI CLOCK
   // The gate passes at most one pulse in two core cycles, because axi_phase blocks the enable in the
   // cycle after every enabled edge. axi_phase has no reset, because the first cycle with axi_aclken low
@@ -58,7 +70,7 @@ module pdcch_decoder (
   clock_gate u_axi_clock_gate (
     .clk         (clk),
     .enable      (axi_clock_enable),
-    .test_enable (scan_en),
+    .test_enable (scan_enable),
     .gated_clk   (axi_clk)
   );
 
@@ -105,7 +117,7 @@ module pdcch_decoder (
     .axi_phase          (axi_phase),
     .core_rst_n         (core_rst_n),
     .axi_rst_n          (axi_rst_n),
-    .scan_en            (scan_en),
+    .scan_en            (scan_enable),
     .axi_awvalid        (axi_awvalid),
     .axi_awready        (axi_awready),
     .axi_awaddr         (axi_awaddr),
@@ -289,7 +301,7 @@ module pdcch_decoder (
   dci_collector u_dci_collector (
     .clk                (clk),
     .rst_n              (core_rst_n),
-    .scan_en            (scan_en),
+    .scan_en            (scan_enable),
     .chain_valid        (chain_valid[7]),
     .chain_last         (chain_last[7]),
     .chain_data         (chain_data[7]),
@@ -345,10 +357,10 @@ module pdcch_decoder (
     .chain_out_last          (chain_last[0]),
     .chain_out_data          (chain_data[0]),
     .chain_out_stop          (chain_stop[0]),
-    .scan_en                 (scan_en),
+    .scan_en                 (scan_enable),
     .scan_mode               (scan_mode),
-    .scan_in                 (scan_in[1:0]),
-    .scan_out                (scan_out[1:0])
+    .scan_in                 (chain_scan_in[1:0]),
+    .scan_out                (chain_scan_out[1:0])
   );
 
   polar_engine u_engine_1 (
@@ -384,10 +396,10 @@ module pdcch_decoder (
     .chain_out_last          (chain_last[1]),
     .chain_out_data          (chain_data[1]),
     .chain_out_stop          (chain_stop[1]),
-    .scan_en                 (scan_en),
+    .scan_en                 (scan_enable),
     .scan_mode               (scan_mode),
-    .scan_in                 (scan_in[3:2]),
-    .scan_out                (scan_out[3:2])
+    .scan_in                 (chain_scan_in[3:2]),
+    .scan_out                (chain_scan_out[3:2])
   );
 
   polar_engine u_engine_2 (
@@ -423,10 +435,10 @@ module pdcch_decoder (
     .chain_out_last          (chain_last[2]),
     .chain_out_data          (chain_data[2]),
     .chain_out_stop          (chain_stop[2]),
-    .scan_en                 (scan_en),
+    .scan_en                 (scan_enable),
     .scan_mode               (scan_mode),
-    .scan_in                 (scan_in[5:4]),
-    .scan_out                (scan_out[5:4])
+    .scan_in                 (chain_scan_in[5:4]),
+    .scan_out                (chain_scan_out[5:4])
   );
 
   polar_engine u_engine_3 (
@@ -462,10 +474,10 @@ module pdcch_decoder (
     .chain_out_last          (chain_last[3]),
     .chain_out_data          (chain_data[3]),
     .chain_out_stop          (chain_stop[3]),
-    .scan_en                 (scan_en),
+    .scan_en                 (scan_enable),
     .scan_mode               (scan_mode),
-    .scan_in                 (scan_in[7:6]),
-    .scan_out                (scan_out[7:6])
+    .scan_in                 (chain_scan_in[7:6]),
+    .scan_out                (chain_scan_out[7:6])
   );
 
   polar_engine u_engine_4 (
@@ -501,10 +513,10 @@ module pdcch_decoder (
     .chain_out_last          (chain_last[4]),
     .chain_out_data          (chain_data[4]),
     .chain_out_stop          (chain_stop[4]),
-    .scan_en                 (scan_en),
+    .scan_en                 (scan_enable),
     .scan_mode               (scan_mode),
-    .scan_in                 (scan_in[9:8]),
-    .scan_out                (scan_out[9:8])
+    .scan_in                 (chain_scan_in[9:8]),
+    .scan_out                (chain_scan_out[9:8])
   );
 
   polar_engine u_engine_5 (
@@ -540,10 +552,10 @@ module pdcch_decoder (
     .chain_out_last          (chain_last[5]),
     .chain_out_data          (chain_data[5]),
     .chain_out_stop          (chain_stop[5]),
-    .scan_en                 (scan_en),
+    .scan_en                 (scan_enable),
     .scan_mode               (scan_mode),
-    .scan_in                 (scan_in[11:10]),
-    .scan_out                (scan_out[11:10])
+    .scan_in                 (chain_scan_in[11:10]),
+    .scan_out                (chain_scan_out[11:10])
   );
 
   polar_engine u_engine_6 (
@@ -579,10 +591,10 @@ module pdcch_decoder (
     .chain_out_last          (chain_last[6]),
     .chain_out_data          (chain_data[6]),
     .chain_out_stop          (chain_stop[6]),
-    .scan_en                 (scan_en),
+    .scan_en                 (scan_enable),
     .scan_mode               (scan_mode),
-    .scan_in                 (scan_in[13:12]),
-    .scan_out                (scan_out[13:12])
+    .scan_in                 (chain_scan_in[13:12]),
+    .scan_out                (chain_scan_out[13:12])
   );
 
   polar_engine u_engine_7 (
@@ -618,13 +630,31 @@ module pdcch_decoder (
     .chain_out_last          (chain_last[7]),
     .chain_out_data          (chain_data[7]),
     .chain_out_stop          (collector_stop),
-    .scan_en                 (scan_en),
+    .scan_en                 (scan_enable),
     .scan_mode               (scan_mode),
-    .scan_in                 (scan_in[15:14]),
-    .scan_out                (scan_out[15:14])
+    .scan_in                 (chain_scan_in[15:14]),
+    .scan_out                (chain_scan_out[15:14])
   );
 
-  // Scan chains are stitched after synthesis
-  assign scan_out[17:16] = 2'b00;
+  // SCAN INPUTS AND OUTPUTS
+  // The top's own chains are stitched after synthesis, so here they pass straight from input to output
+  assign chain_scan_out[17:16] = chain_scan_in[17:16];
+
+  genvar scan_bit;
+  generate
+    for (scan_bit = 0; scan_bit < 18; scan_bit = scan_bit + 1) begin : g_scan
+      test_gate u_scan_in_gate (
+        .data      (scan_in[scan_bit]),
+        .scan_mode (scan_mode),
+        .gated     (chain_scan_in[scan_bit])
+      );
+
+      test_gate u_scan_out_gate (
+        .data      (chain_scan_out[scan_bit]),
+        .scan_mode (scan_mode),
+        .gated     (scan_out[scan_bit])
+      );
+    end
+  endgenerate
 
 endmodule

@@ -118,6 +118,7 @@ module pdcch_decoder_tb;
   localparam MAX_BEATS       = 4096;
   localparam MAX_PACKETS     = 1024;
   localparam MAX_WRITES      = 1024;
+  localparam MAX_HEADERS     = 64;    // per engine and slot
 
   localparam UPSTREAM_RANDOM = 0;
   localparam UPSTREAM_BURST  = 1;
@@ -141,6 +142,7 @@ module pdcch_decoder_tb;
   integer axi_phase;
   integer watchdog_cycles = 150000;
   reg     bench_started = 1'b0;
+  reg     show_packets = 1'b0;
 
   task automatic fail(input string reason);
     begin
@@ -325,6 +327,8 @@ module pdcch_decoder_tb;
   integer    dci_packets_total = 0;
   integer    beats_taken = 0;
   integer    header_cycles_max [0:7];
+  integer    header_count [0:7];
+  integer    header_cycles [0:8*MAX_HEADERS-1];  // decode cycles of each engine's headers in the slot
 
   function automatic string describe_packet(input integer length);
     integer b;
@@ -344,6 +348,7 @@ module pdcch_decoder_tb;
       end
       for (i = 0; i < 8; i = i + 1) begin
         header_cycles_max[i] = 0;
+        header_count[i] = 0;
       end
       dci_packets = 0;
     end
@@ -375,8 +380,17 @@ module pdcch_decoder_tb;
       if (decode_cycles > header_cycles_max[engine]) begin
         header_cycles_max[engine] = decode_cycles;
       end
+      if (header_count[engine] < MAX_HEADERS) begin
+        header_cycles[MAX_HEADERS * engine + header_count[engine]] = decode_cycles;
+      end
+      header_count[engine] = header_count[engine] + 1;
       if (slots_started <= slots_done + slots_abandoned) begin
         fail($sformatf("DCI packet outside a slot:%s", describe_packet(packet_length)));
+      end
+      if (show_packets) begin
+        $display("DCI carrier %0d ss %0d AL %0d m %0d size %0d CCE %0d RNTI %0d A %0d engine %0d cycles %0d (cycle %0d)",
+                 packet_beat[0][59:58], packet_beat[0][57:56], 1 << packet_beat[0][55:53], packet_beat[0][52:50],
+                 packet_beat[0][49], packet_beat[0][48:42], packet_beat[0][41:40], size, engine, decode_cycles, cycle);
       end
 
       if (sweep_active) begin
@@ -1092,6 +1106,8 @@ module pdcch_decoder_tb;
 
   task automatic check_after_slot;
     integer    engine;
+    integer    i;
+    reg        found;
     reg [31:0] data;
     reg [31:0] last;
     reg [31:0] largest;
@@ -1119,6 +1135,24 @@ module pdcch_decoder_tb;
         end
         if (largest[10:0] > decode_cycles) begin
           decode_cycles = largest[10:0];
+        end
+
+        // With a DCI from every decoding, ENGINE_MAX is the longest header of the engine and ENGINE_LAST
+        // one of its headers; the output order is free, so which one is not known
+        if (slot_done_beat[59:51] == slot_done_beat[50:42]) begin
+          if (largest[10:0] != header_cycles_max[engine]) begin
+            fail($sformatf("ENGINE_MAX of engine %0d is %0d, but the longest of its %0d DCI headers has %0d cycles",
+                           engine, largest[10:0], header_count[engine], header_cycles_max[engine]));
+          end
+          found = header_count[engine] == 0;
+          for (i = 0; i < header_count[engine] && i < MAX_HEADERS; i = i + 1) begin
+            if (header_cycles[MAX_HEADERS * engine + i] == last[10:0]) begin
+              found = 1'b1;
+            end
+          end
+          if (!found) begin
+            fail($sformatf("ENGINE_LAST of engine %0d is %0d, the decode cycles of none of its %0d DCI headers", engine, last[10:0], header_count[engine]));
+          end
         end
       end
       $display("case %s: %0d DCI packets, %0d decodings, slot %0d cycles, longest decoding %0d cycles",
@@ -1151,14 +1185,15 @@ module pdcch_decoder_tb;
       play_case("workload");
       $display("FIGURE slot_cycles %0d", slot_cycles);
       $display("FIGURE decode_cycles %0d", decode_cycles);
+
+      // Fills outrun the decodings, so engines take a second decoding into their other half
+      play_case("dense_repetition");
     end
   endtask
 
-  task automatic test_stall;
+  task automatic play_polled(input string name);
     begin
-      upstream_mode = UPSTREAM_MIXED;
-      ready_mode = READY_STRETCHES;
-      load_case("workload");
+      load_case(name);
       program_case;
       clear_polled;
       start_slot;
@@ -1167,6 +1202,15 @@ module pdcch_decoder_tb;
         poll_engines;
       join
       check_after_slot;
+    end
+  endtask
+
+  task automatic test_stall;
+    begin
+      upstream_mode = UPSTREAM_MIXED;
+      ready_mode = READY_STRETCHES;
+      play_polled("workload");
+      play_polled("dense_repetition");
       play_case("extremes");
     end
   endtask
@@ -1250,6 +1294,7 @@ module pdcch_decoder_tb;
 
   task automatic test_core_reset;
     integer    waited;
+    integer    round;
     reg [31:0] value;
     reg [31:0] data;
     begin
@@ -1327,6 +1372,25 @@ module pdcch_decoder_tb;
 
       // Clean slot
       play_case("basic");
+
+      // Mid-decoding, first while the short codes decode, then while the N = 512 decodings run
+      for (round = 0; round < 2; round = round + 1) begin
+        load_case((round == 0) ? "dense" : "dense_repetition");
+        program_case;
+        start_slot;
+        waited = 0;
+        while (dci_packets < 4 + 36 * round) begin
+          @(posedge clk);
+          waited = waited + 1;
+          if (waited > 100000) begin
+            fail("case dense sent too few DCI packets before the core reset");
+          end
+        end
+        wait_cycles($urandom_range(400, 1));
+        apply_reset(RESET_CORE, CORE_RESET_MIN, 0, -1);
+        wait_marker;
+        play_case(case_name);
+      end
     end
   endtask
 
@@ -1727,6 +1791,7 @@ module pdcch_decoder_tb;
     if (!$value$plusargs("axi_phase=%d", axi_phase)) begin
       axi_phase = 0;
     end
+    show_packets = $test$plusargs("show");
     void'($urandom(seed));
     clear_slot_tally;
     clear_polled;
@@ -1768,6 +1833,7 @@ module pdcch_decoder_tb;
     end else if (test_name == "interleaved") begin
       play_case("interleaved");
       play_case("overlap");
+      play_case("dense");
     end else if (test_name == "workload") begin
       test_workload;
     end else if (test_name == "extremes") begin

@@ -12,6 +12,7 @@ TOP    = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/pdcch_decoder/config.mk WORK_HOME=
 
 ENGINE_RESULTS = build/polar_engine/results/asap7/polar_engine/base
 TOP_RESULTS    = build/pdcch_decoder/results/asap7/pdcch_decoder/base
+ENGINE_ECO_RESULTS = build/polar_engine/results/asap7/polar_engine/eco
 
 .PHONY: polar_engine-synth polar_engine-floorplan polar_engine-place polar_engine-report polar_engine-check polar_engine-early \
         polar_engine-clean pdcch_decoder-synth pdcch_decoder-floorplan pdcch_decoder-place pdcch_decoder-report pdcch_decoder-check \
@@ -26,6 +27,15 @@ polar_engine-floorplan:
 
 polar_engine-place:
 	$(ENGINE) place
+
+polar_engine-cts:
+	$(ENGINE) cts
+
+polar_engine-route:
+	$(ENGINE) route
+
+polar_engine-final:
+	$(ENGINE) finish
 
 polar_engine-report:
 	$(ENGINE) run RUN_SCRIPT=$(CURDIR)/flow/lib/report_place.tcl RUN_LOG_NAME_STEM=3_report
@@ -72,18 +82,28 @@ include mk/ci.mk
 
 # The test command of the README: function at both levels, the model, the project's RTL checks, the engine
 # placed and held to its floorplan targets, and the early sign-off of both levels' constraints
-ci: ci-model ci-function ci-checks polar_engine-check polar_engine-early pdcch_decoder-early
+ci: ci-model ci-function ci-checks polar_engine-check polar_engine-early
+	$(MAKE) pdcch_decoder-early VIEWS_SOURCE=3_place
 
-# ENGINE VIEWS AND TOP PHYSICAL STAGES
-# The engine's abstract and timing views come from its placed database until the routed one exists
-# (VIEWS_SOURCE=6_final). Each corner is written in an openroad session of its own.
-VIEWS_SOURCE ?= 3_place
+# ENGINE VIEWS
+# The top reads the engine's abstract and timing views from the routed engine. CI stops at placement and
+# writes them from the placed engine (VIEWS_SOURCE=3_place). Each corner is written in an openroad session
+# of its own, because with several corners loaded the fast view gets the slow delays.
+VIEWS_SOURCE ?= 6_final
+VIEWS_VARIANT = $(if $(filter 6_final,$(VIEWS_SOURCE)),eco,base)
 VIEWS_DIR     = build/polar_engine/views
-ENGINE_VIEW   = $(ENGINE) run RUN_SCRIPT=$(CURDIR)/flow/polar_engine/views.tcl VIEWS_SOURCE=$(VIEWS_SOURCE) \
-                VIEWS_DIR=$(CURDIR)/$(VIEWS_DIR)
-VIEW_INPUTS   = $(ENGINE_RESULTS)/$(VIEWS_SOURCE).odb flow/polar_engine/views.tcl constraints/polar_engine.sdc
+ENGINE_VIEW   = $(ENGINE) FLOW_VARIANT=$(VIEWS_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/polar_engine/views.tcl \
+                VIEWS_SOURCE=$(VIEWS_SOURCE) VIEWS_DIR=$(CURDIR)/$(VIEWS_DIR)
+VIEW_INPUTS   = build/polar_engine/results/asap7/polar_engine/$(VIEWS_VARIANT)/$(VIEWS_SOURCE).odb \
+                flow/polar_engine/views.tcl flow/lib/abstract_pins.tcl constraints/polar_engine.sdc
 
-.PHONY: polar_engine-views pdcch_decoder-cts htree
+.PHONY: polar_engine-views pdcch_decoder-cts pdcch_decoder-route pdcch_decoder-final htree
+
+$(ENGINE_RESULTS)/3_place.odb:
+	$(ENGINE) place
+
+$(ENGINE_RESULTS)/6_final.odb $(ENGINE_RESULTS)/6_final.gds &:
+	$(ENGINE) finish
 
 $(VIEWS_DIR)/polar_engine_SS.lib $(VIEWS_DIR)/polar_engine.lef &: $(VIEW_INPUTS)
 	$(ENGINE_VIEW) CORNERS=slow RUN_LOG_NAME_STEM=views_SS
@@ -98,10 +118,91 @@ $(VIEWS_DIR)/polar_engine_TT.lib: $(VIEW_INPUTS)
 polar_engine-views: $(VIEWS_DIR)/polar_engine.lef $(VIEWS_DIR)/polar_engine_SS.lib \
                     $(VIEWS_DIR)/polar_engine_FF.lib $(VIEWS_DIR)/polar_engine_TT.lib
 
+# TOP PHYSICAL STAGES
 pdcch_decoder-synth: polar_engine-views
 
-pdcch_decoder-cts: pdcch_decoder-place
+pdcch_decoder-cts: polar_engine-views
 	$(TOP) cts
+
+pdcch_decoder-route: polar_engine-views
+	$(TOP) route
+
+pdcch_decoder-final: polar_engine-views $(ENGINE_ECO_RESULTS)/6_final.gds
+	$(TOP) finish
 
 htree: pdcch_decoder-cts
 	grep -h 'FLW-095' build/pdcch_decoder/logs/asap7/pdcch_decoder/base/4_1_cts.log
+
+# SIGN-OFF
+# Every level is taken to GDS and signed off in every mode, the engine first, then the project's own
+# layout checks run on sign-off's netlists and parasitics. Every step runs, and the target fails if any
+# of them failed.
+SIGNOFF_OUT = build/signoff
+
+.PHONY: signoff polar_engine-signoff pdcch_decoder-signoff
+
+polar_engine-signoff: $(ENGINE_ECO_RESULTS)/6_final.odb $(ENGINE_ECO_RESULTS)/6_final.gds
+	signoff run signoff/polar_engine.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/polar_engine --record
+
+pdcch_decoder-signoff: pdcch_decoder-final
+	signoff run signoff/pdcch_decoder.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/pdcch_decoder --record
+
+signoff:
+	status=0; \
+	$(MAKE) polar_engine-signoff || status=1; \
+	$(MAKE) pdcch_decoder-signoff || status=1; \
+	$(MAKE) -k checks-layout || status=1; \
+	exit $$status
+
+# HAND-OFF VIEWS
+# GDS, abstract, netlist, SPEF and SDC of the routed top, and its Liberty at each corner, each corner in a
+# session of its own
+HANDOFF_DIR = build/handoff
+TOP_HANDOFF = $(TOP) run RUN_SCRIPT=$(CURDIR)/flow/pdcch_decoder/handoff.tcl HANDOFF_DIR=$(CURDIR)/$(HANDOFF_DIR)
+
+.PHONY: handoff
+
+handoff: pdcch_decoder-final
+	$(TOP_HANDOFF) CORNERS=slow RUN_LOG_NAME_STEM=handoff_SS
+	$(TOP_HANDOFF) CORNERS=fast RUN_LOG_NAME_STEM=handoff_FF
+	$(TOP_HANDOFF) CORNERS=typical 'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $(CURDIR)/$(VIEWS_DIR)/polar_engine_TT.lib' \
+	  RUN_LOG_NAME_STEM=handoff_TT
+
+# ECO
+# The last violations of the routed engine are repaired on its database: port buffers, slew, setup and
+# hold, then the touched nets are routed again. The result is the flow variant eco, which sign-off and
+# the top read.
+$(ENGINE_ECO_RESULTS)/6_final.odb $(ENGINE_ECO_RESULTS)/6_final.gds &: $(ENGINE_RESULTS)/6_final.odb flow/lib/eco.tcl
+	$(ENGINE) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_SOURCE_DIR=$(CURDIR)/$(ENGINE_RESULTS) ECO_SDC=$(CURDIR)/$(ENGINE_RESULTS)/6_final.sdc \
+	  ECO_STEPS="ports design setup hold"
+	$(ENGINE) FLOW_VARIANT=eco do-6_report do-gds
+
+polar_engine-eco: $(ENGINE_ECO_RESULTS)/6_final.odb
+
+# The top's ECO runs with the fast corner alone, because with both corners loaded the AXI clock takes the
+# slow corner's latency at the fast one too. It repairs hold against the project's own constraints.
+TOP_ECO_RESULTS = build/pdcch_decoder/results/asap7/pdcch_decoder/eco
+
+$(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.gds &: $(TOP_RESULTS)/6_final.odb flow/lib/eco.tcl
+	$(TOP) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=6_0_eco CORNERS=fast \
+	  ECO_SOURCE_DIR=$(CURDIR)/$(TOP_RESULTS) ECO_SDC=$(CURDIR)/constraints/pdcch_decoder.sdc \
+	  ECO_STEPS="ports hold"
+	$(TOP) FLOW_VARIANT=eco do-6_report do-gds
+
+pdcch_decoder-eco: $(TOP_ECO_RESULTS)/6_final.odb
+
+# LAYOUT PICTURES
+# Small PNGs of the routed levels for the README and the run records, from their final DEFs
+ASAP7_LEF = $(FLOW_HOME)/platforms/asap7/lef
+PICTURE_LEFS = $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(ASAP7_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
+               $(ASAP7_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
+               $(ASAP7_LEF)/fakeregfile_64x64.lef $(ASAP7_LEF)/fakeregfile_128x64.lef
+
+.PHONY: pictures
+
+pictures: $(ENGINE_ECO_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.odb
+	klayout -zz -r scripts/layout_picture.py -rd def=$(ENGINE_ECO_RESULTS)/6_final.def \
+	  -rd lefs="$(PICTURE_LEFS)" -rd out=runs/polar_engine_route.png
+	klayout -zz -r scripts/layout_picture.py -rd def=$(TOP_RESULTS)/6_final.def \
+	  -rd lefs="$(PICTURE_LEFS) $(CURDIR)/$(VIEWS_DIR)/polar_engine.lef" -rd out=runs/pdcch_decoder_route.png

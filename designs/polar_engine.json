@@ -62,11 +62,24 @@
       "tb/pdcch_decoder_tb.v"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "instance": "dut.u_engine_0",
     "plusargs": [
-      "+test=workload"
+      "+test=basic",
+      "+test=interleaved",
+      "+test=workload",
+      "+test=extremes",
+      "+test=early_reject",
+      "+test=rnti",
+      "+test=stall",
+      "+test=core_reset",
+      "+test=axi_reset +axi_phase=1",
+      "+test=resets +seed=1",
+      "+test=resets +seed=2 +axi_phase=1",
+      "+test=regs"
     ]
   },
   "spec": "doc/interface.rst",

@@ -25,8 +25,17 @@ Running the flow
      - sign-off's early run on the placed engine
    * - ``make polar_engine-views``
      - abstract and timing views of the engine, one corner per session
-   * - ``make pdcch_decoder-place``
+   * - ``make polar_engine-cts``, ``-route``, ``-final``
+     - clock tree with timing repair, global and detailed routing, fill, final report and GDS
+   * - ``make polar_engine-eco``
+     - the ECO on the routed engine, with its own final report and GDS (flow variant ``eco``)
+   * - ``make pdcch_decoder-place``, ``-cts``, ``-route``, ``-final``
      - the same stages for the top, with the engines as hardened macros
+   * - ``make handoff``
+     - the top's GDS, abstract, netlist, SPEF, SDC and Liberty at each corner, in ``build/handoff``
+   * - ``make signoff``
+     - both levels to GDS, sign-off at each level in every mode (engine first), then the project's
+       layout checks
 
 Every stage writes its database under ``build/<block>/results/asap7/<block>/base``, so a run restarts
 from the stage that changed. Runs use at most 8 threads (``NUM_CORES``).
@@ -168,6 +177,43 @@ from the mean clock arrival at the registers (``at_mean_arrival``), so after the
 read again with ``::clock_tree_built`` set. The engine's port budgets start at 50% in and out of the core
 clock, as the ``input_share`` and ``output_share`` figures at the top of its file.
 
+Engine clock tree
+-----------------
+
+The tree builder runs with LVT buffers (BUFx4, BUFx8, BUFx12f), with the clock wires estimated on M5.
+``flow/polar_engine/pre_cts.tcl`` takes the register files' clock pins off the clock net first, so that
+the tree balances the 6,310 flops alone. ``flow/polar_engine/post_cts.tcl`` then gives each register file
+its own LVT BUFx4 beside its clock pins, and joins that buffer to the tree net, among the nearest eight
+that arrive 50 to 130 ps ahead of the flops' mean, that brings the pins closest to 40 ps ahead
+(``flow/lib/macro_clock.tcl``). Setup and hold are repaired on the built tree, with margins of 5 ps
+(20 ps from run E7) and 10 ps.
+
+On the first tree (run E6) the flops' mean arrival was 271 ps at SS with placement parasitics, the
+register files' clock pins arrived 7 to 25 ps ahead of it, and hold repair added 1,282 buffers. Taps from
+the lower tree levels came out later than the flops, because the register files stand at the die's north
+and south edges, far from those levels. Hold repair took about the same number of buffers with the
+register files 40 ps late as with them 7 to 25 ps early, so most hold buffers serve the port registers
+rather than the register files. From the routed database the mean insertion is 213 ps at SS, 160 ps at
+TT and 130 ps at FF.
+
+Routing and ECO
+---------------
+
+Global routing had no overflow (M2 at 50% and M3 at 39% of their capacity), and detailed routing ended
+with no violation after 20 iterations. The first sign-off run on the routed engine (S1) left setup at
+-5.5 ps on six ``scan_en`` paths, 53 pins of one 106-load net over the 320 ps slew limit, and
+``scan_out[0]`` without a port buffer, because its port was still tied when the ports were buffered.
+The flow now repairs with 20 ps of setup margin and 20% slew and capacitance margin, and the scan stitch
+buffers a chain end that meets its port directly.
+
+``flow/lib/eco.tcl`` repairs the last violations on the routed database: a buffer at each output port
+that meets logic directly, ``repair_design``, setup and hold repair, then the nets whose pins changed,
+moved or were resized, and the nets of every cell within 1 um of a changed cell, lose their wires and
+are routed again (``global_route -start_incremental`` and ``-end_incremental``, then
+``detailed_route``). The result is the flow variant ``eco``, from which the final report, the GDS and the
+views are written (``make polar_engine-eco``). On S1 the ECO's detailed routing stopped with DRT-1231 on a
+flop's SE pin that no edit had touched, also with the neighbour nets rerouted.
+
 Top floorplan
 -------------
 
@@ -188,15 +234,8 @@ pitch) over everything, joined to the engines' M6 pins, and an M8 and M9 mesh at
 V6 and V8 arrays get explicit cut pitches, because pdngen's defaults break the deck's cut spacing. M8 and
 M9 get the extraction rules' resistance, since the platform gives them none.
 
-Results at placement
---------------------
-
-Figures from the latest engine run are in the final section of this draft once the run ends.
-
 Open points
 -----------
 
-* The RTL is still changing, and the outline follows the synthesized area: ``make polar_engine-check``
-  fails once utilization leaves 53% +- 3.
-* The engine synthesizes to more cells than the 42,000 that its limits allow.
-* The V6 cut pitch at the top is taken from the kit's known deck rule and is not yet checked by DRC.
+* ``make polar_engine-check`` fails once utilization leaves 53% +- 3.
+* The ECO stage stops at DRT-1231 on an untouched pin of the first routed engine (see above).

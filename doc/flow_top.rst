@@ -28,12 +28,18 @@ Engine views
 ------------
 
 ``make polar_engine-views`` writes the abstract and one Liberty view per corner, each corner in an
-openroad session of its own, from the engine's own SDC without a driving cell on ``clk``. The abstract
-blocks every occupied layer whole and then opens M6 again on the tracks that the engine flow reserved,
-with 48 nm of clearance either side of each track centre. The placed engine gave 562 open tracks.
+openroad session of its own, from the engine's own SDC without a driving cell on ``clk``. The top reads
+the views of the routed engine after its ECO (flow variant ``eco``); CI, which stops at placement, writes
+them from the placed engine (``VIEWS_SOURCE=3_place``). Each session also writes the mean clock arrival
+at the engine's flops from its ``clk`` pin (``polar_engine_<corner>.insertion``), which the top's register
+trees are padded to.
 
-Note that a view written before the engine's clock tree shows the whole clock net as the ``clk`` pin
-load, so tap arrivals measured on it are not meaningful.
+The abstract blocks every occupied layer whole and then opens M6 again on the tracks that the engine flow
+reserved, with 48 nm of clearance either side of each track centre. With the pins under the whole-layer
+obstruction the router found no access point on any engine pin (DRT-0073). Removing the M4 obstruction
+over the M4 pins alone did not help, and removing the M5 obstruction did, so each pin is cut out of the
+obstruction on its own layer and, with 0.2 um of margin for the via, on the layer above
+(``flow/lib/abstract_pins.tcl``). A margin of 0.1 um still failed on the pins that stand alone.
 
 Constraints
 -----------
@@ -41,19 +47,38 @@ Constraints
 The top's SDC follows the engine's in its mode selection. Besides the port budgets, it carries these
 exceptions, each with its reason in the file:
 
-* ``scan_mode`` at 0 in func, which removes the reset synchronizers' test bypass;
-* two cycles for setup from ``scan_en`` and to ``scan_out`` in func, because the outside budget and an
-  engine's own budget leave no time for the wire along the spine;
+* ``scan_mode`` at 0 in func, which removes the reset synchronizers' test bypass and, through the test
+  gates, holds every scan enable, chain input and scan output constant;
 * ``set_max_delay`` of 1 ns without clock latency from both resets, with their hold check removed.
 
-The multicycle on ``scan_en`` assumes that the test procedure holds the clock for at least two core
-cycles between shift and capture. The interface specification must state this.
+The flow adds one exception of its own after the clock tree, which sign-off does not read. With both
+corners loaded, OpenSTA gives the AXI clock the slow corner's latency up to its clock gate at the fast
+corner too, so the repair saw hold misses of about 400 ps into the AXI registers that a single-corner
+analysis does not show. The flow therefore removes hold checks to and from ``axi_clk`` in its own
+constraints, and hold on AXI paths is judged by sign-off, one corner at a time.
 
-First placement
----------------
+The scan test gates leave ``scan_enable`` constant in func, so the resizer would not buffer its 5,400
+loads. The placement repair runs ``repair_design`` once with ``scan_mode`` free for that reason.
 
-The first run placed the top with the first engine outline and repaired setup once after placement.
-Figures are at SS with 5% OCV and 30 ps setup uncertainty, ideal clocks and placement parasitics.
+Clock tree
+----------
+
+``flow/pdcch_decoder/clock.tcl`` builds the trunk before the tree builder (``flow/lib/htree.tcl``):
+
+* a feed from the clock pin at the north edge down the centre line, one SLVT BUFx12f every 70 um or less;
+* the root at the die centre, and level 1 north and south by one engine pitch, with a repeater halfway;
+* level 2 by half a pitch to the four engine centre lines;
+* at each level-2 point a tap buffer (SLVT BUFx12f) for the west and east engines, one row above, and a
+  register root (LVT BUFx12f) for the top's own sinks, one row below.
+
+Every other sink moves to the register root nearest in y, and the tree builder runs only on the register
+nets and the gated nets behind them (``-clk_nets``), with LVT buffers. After the tree,
+``flow/pdcch_decoder/post_cts.tcl`` measures the mean arrival at the top's flops and at the engines'
+flops (tap arrival plus the engine's own insertion), and puts RVT BUFx4 stages in front of the four
+register roots until the two agree within half a stage. The SDC is then read again, so the port budgets
+count from the padded arrival.
+
+The first tree (run T3, on the routed engine's views before its ECO) had these figures at SS:
 
 .. list-table::
    :header-rows: 1
@@ -62,38 +87,27 @@ Figures are at SS with 5% OCV and 30 ps setup uncertainty, ideal clocks and plac
    * - figure
      - target
      - measured
-   * - top cells (without taps and end caps)
-     - 30,000
-     - 30,347
-   * - utilization of the area outside the engines
+   * - arrival at the eight taps (ps)
+     - 250 (plan)
+     - 324.6
+   * - spread of the tap arrivals (ps)
+     - 15
+     - 0.3
+   * - engines' mean flop arrival (ps)
+     - 595
+     - 537
+   * - top's mean flop arrival after one padding stage (ps)
      -
-     - 9.3%
-   * - SLVT share of the top's cells
-     - 32%
-     - 9.4%
-   * - WNS func (ps)
-     - -51
-     - -45.7
-   * - TNS func (ps)
-     -
-     - -1,652
-   * - WNS scan_shift (ps)
-     -
-     - +3,853
-   * - worst hold at SS, ideal clocks (ps)
-     -
-     - +2.6
+     - 543
 
-The remaining func misses are inside ``dci_collector`` (``ended_count`` and ``dci_data``). Before the
-scan exceptions, the engines' ``scan_en`` pins missed by 302 ps after repair and ``scan_out[6]`` by
-118 ps.
+An earlier trial with RVT trunk buffers every 100 um and no repeater gave 486 ps at the taps and 717 ps
+at the engines' flops, so the trunk was changed to SLVT with shorter stages.
 
 Open points
 -----------
 
-* The top's own cell count is above its limit of 30,000 after placement (synthesis gave 29,730).
-* The H-tree script builds the trunk, and the tree builder then runs on the register nets only. On the
-  placed engine views the tap spread was 42 ps, with arrivals above 7 ns caused by the untreed engine
-  clock pin, so the spread must be measured again on the engine views written after its clock tree.
+* The top's own cell count is above the plan's 30,000 after placement (30,307 in T3); sign-off's size
+  limit is 45,000.
 * Trunk wires are not yet held to M7 and M6 by the router.
-* The register trees are not padded to the engines' mean arrival yet.
+* The tap arrival is 75 ps above the plan's 250 ps, which the engine's 213 ps keeps within the 595 ps
+  limit.

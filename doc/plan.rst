@@ -279,3 +279,10 @@ start at 50% in and out, with flops at every engine port, and are re-derived fro
      - port ``clk``
      - 10000
      - scan_shift, with ``scan_en`` and ``scan_mode`` at 1
+
+RTL freeze
+----------
+
+The RTL is frozen at commit b79fa31, which put the scan signals behind test gates. From then on every
+RTL change names its reason in the commit message: a report, a review case or a failing test. Coverage
+of lines and branches (90%) runs in CI from the freeze.

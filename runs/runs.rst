@@ -99,5 +99,66 @@ clock tree. A dash means the stage did not produce the figure.
      - \-
      - \-
      - 25 of 30 and 12 of 20 caught
+   * - M2
+     - pdcch_decoder
+     - mutants
+     - b79fa31
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 27 of 30 and 17 of 20 caught
+   * - E6
+     - polar_engine
+     - routed, final report
+     - b79fa31
+     - +5.9 at global route
+     - 0
+     - +10.0 after the tree
+     - 0
+     - 0
+     - 55,359 cells synthesized
+   * - S1
+     - polar_engine
+     - sign-off of E6
+     - b79fa31
+     - -5.5
+     - -14.7
+     - +9.3
+     - \-
+     - 0 judged
+     - 7,378 um2 of cells
+   * - T3
+     - pdcch_decoder
+     - clock tree
+     - b79fa31
+     - -28.7 after repair
+     - -37.6
+     - +10.0 (AXI hold left to sign-off)
+     - \-
+     - \-
+     - 30,307 cells of its own, taps at 324.6 ps, spread 0.3 ps
+   * - E7
+     - polar_engine
+     - routed, ECO
+     - b79fa31 and the flow of this record
+     - +20.4 at global route
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 55,359 cells synthesized, 7,385 um2 of cells
+   * - S2
+     - polar_engine
+     - sign-off of E7
+     - as E7
+     - +23.8
+     - 0
+     - +9.8
+     - \-
+     - 0 judged
+     - 48.5 mW at SS; IR drop 1.56% and mutants 24 of 30 open
 
-Records: ``engine_first_synthesis.rst`` (E1 to E5), ``top_first_placement.rst`` (T1, T2), ``mutants_first.rst`` (M1).
+Records: ``engine_first_synthesis.rst`` (E1 to E5), ``top_first_placement.rst`` (T1, T2), ``mutants_first.rst`` (M1),
+``mutants_second.rst`` (M2), ``engine_first_route.rst`` (E6, S1), ``top_first_route.rst`` (T3, T4).

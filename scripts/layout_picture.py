@@ -11,6 +11,15 @@ index = view.load_layout(globals()["def"], options, True)
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.add_missing_layers()
+
+# Only the upper routing layers and the outlines are shown, so the picture shows the floorplan
+shown = globals().get("layers", "M4 M5 M6 M7 OUTLINE").split()
+iterator = view.begin_layers()
+while not iterator.at_end():
+    node = iterator.current()
+    name = node.source.split("@")[0].split("/")[0].split(".")[0].strip()
+    node.visible = any(name.startswith(layer) for layer in shown) or "PLACEMENT" in node.source.upper()
+    iterator.next()
 view.max_hier()
 view.zoom_fit()
 

@@ -28,7 +28,7 @@ model = ["rtl/sim/fakeregfile_128x64.v"]
 [[macro]]
 name = "polar_engine"
 lef = "build/polar_engine/views/polar_engine.lef"
-gds = "build/polar_engine/results/asap7/polar_engine/base/6_final.gds"
+gds = "build/polar_engine/results/asap7/polar_engine/eco/6_final.gds"
 lib = { slow = "build/polar_engine/views/polar_engine_SS.lib", fast = "build/polar_engine/views/polar_engine_FF.lib", typical = "build/polar_engine/views/polar_engine_TT.lib" }
 
 [[crossing]]

@@ -3,8 +3,8 @@ design = "designs/polar_engine.json"
 
 [files]
 synth = "build/polar_engine/results/asap7/polar_engine/base/1_2_yosys.v"
-odb = "build/polar_engine/results/asap7/polar_engine/base/6_final.odb"
-gds = "build/polar_engine/results/asap7/polar_engine/base/6_final.gds"
+odb = "build/polar_engine/results/asap7/polar_engine/eco/6_final.odb"
+gds = "build/polar_engine/results/asap7/polar_engine/eco/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -46,3 +46,8 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after floorplan and stitched after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the engine has no clock gate or reset synchronizer for test mode to open, and keeps the port so that its test interface matches the top's"

@@ -52,9 +52,9 @@ proc htree_build {port_name engine_master pitch} {
   set center_y [htree_microns [expr {([$die yMin] + [$die yMax]) / 2}]]
   set top_y [htree_microns [$die yMax]]
 
-  set trunk_master [$db findMaster BUFx12f_ASAP7_75t_R]
-  set tap_master [$db findMaster BUFx8_ASAP7_75t_R]
-  set register_master [$db findMaster BUFx8_ASAP7_75t_R]
+  set trunk_master [$db findMaster BUFx12f_ASAP7_75t_SL]
+  set tap_master [$db findMaster BUFx12f_ASAP7_75t_SL]
+  set register_master [$db findMaster BUFx12f_ASAP7_75t_L]
 
   set port [$block findBTerm $port_name]
   set port_net [$port getNet]
@@ -69,9 +69,9 @@ proc htree_build {port_name engine_master pitch} {
     $iterm disconnect
   }
 
-  # Feed, one buffer every 100 um or less from the north edge down to the root
+  # Feed, one buffer every 70 um or less from the north edge down to the root
   set feed_length [expr {$top_y - $center_y}]
-  set feed_count [expr {int(ceil($feed_length / 100.0)) - 1}]
+  set feed_count [expr {int(ceil($feed_length / 70.0)) - 1}]
   set driver_net $port_net
   for {set stage 1} {$stage <= $feed_count} {incr stage} {
     set y [expr {$top_y - $stage * $feed_length / ($feed_count + 1)}]
@@ -89,9 +89,17 @@ proc htree_build {port_name engine_master pitch} {
   # LEVEL 1 AND 2
   set points {}
   foreach level1_side {north south} level1_sign {1 -1} {
+    # A repeater halfway keeps the level-1 wire within the trunk buffer's reach.
+    # It stands 3 um west of the centre line, because the inner level-2 buffer is at the same height
+    set repeater [htree_buffer htree_l1_${level1_side}_repeater $trunk_master [expr {$center_x - 3.0}] \
+      [expr {$center_y + $level1_sign * $pitch / 2.0}]]
+    htree_connect $repeater A $root_net
+    set repeater_net [odb::dbNet_create $block htree_l1_${level1_side}_repeater]
+    htree_connect $repeater Y $repeater_net
+
     set level1_y [expr {$center_y + $level1_sign * $pitch}]
     set level1 [htree_buffer htree_l1_$level1_side $trunk_master $center_x $level1_y]
-    htree_connect $level1 A $root_net
+    htree_connect $level1 A $repeater_net
     set level1_net [odb::dbNet_create $block htree_l1_$level1_side]
     htree_connect $level1 Y $level1_net
 
@@ -189,4 +197,70 @@ proc htree_report_taps {engine_master} {
   set spread [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
   utl::info FLW 953 [format "tap spread: %.1f ps" $spread]
   return $spread
+}
+
+proc htree_mean {values} {
+  return [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$values]] / [llength $values]}]
+}
+
+# Mean arrivals of the top's own flops and of the engines' flops, the latter from the engine clock pins
+# plus the engine's own insertion
+proc htree_arrivals {engine_master engine_insertion} {
+  set top {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      lappend top [get_property $pin arrival_max_rise]
+    }
+  }
+  set engines {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $engine_master} {
+      lappend engines [expr {[get_property [get_pins [$inst getName]/clk] arrival_max_rise] + $engine_insertion}]
+    }
+  }
+  return [list [htree_mean $top] [htree_mean $engines]]
+}
+
+# Buffers go in front of the four register roots, one stage at a time for all four, until the top's mean
+# flop arrival is within half a stage of the engines'
+proc htree_pad_registers {engine_master engine_insertion} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set master [$db findMaster BUFx4_ASAP7_75t_R]
+  set stages 0
+  set stage_delay 0.0
+
+  while {1} {
+    lassign [htree_arrivals $engine_master $engine_insertion] top_mean engine_mean
+    set gap [expr {$engine_mean - $top_mean}]
+    utl::info FLW 956 [format "padding %d: top flops %.1f ps, engine flops %.1f ps" $stages $top_mean $engine_mean]
+    if {$gap < 0.5 * ($stages == 0 ? 30.0 : $stage_delay) || $stages >= 24} {
+      break
+    }
+
+    foreach root [$block getInsts] {
+      if {![string match htree_registers_* [$root getName]]} {
+        continue
+      }
+      set input [$root findITerm A]
+      set feed [$input getNet]
+      set name "[$root getName]_pad_$stages"
+      lassign [$root getLocation] x y
+      set pad [odb::dbInst_create $block $master $name]
+      $pad setLocation [expr {$x - ($stages + 1) * [$master getWidth]}] $y
+      $pad setOrient [$root getOrient]
+      $pad setPlacementStatus PLACED
+      set net [odb::dbNet_create $block $name]
+      $net setSigType CLOCK
+      [$pad findITerm A] connect $feed
+      [$pad findITerm Y] connect $net
+      $input connect $net
+    }
+    incr stages
+    estimate_parasitics -placement
+    lassign [htree_arrivals $engine_master $engine_insertion] new_top engine_mean
+    set stage_delay [expr {$new_top - $top_mean}]
+  }
+  return $stages
 }

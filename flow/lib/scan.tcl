@@ -21,12 +21,23 @@ proc scan_flops {block} {
   return $flops
 }
 
+# The top qualifies scan_en with scan_mode in a test gate, whose output drives the scan enables. A block
+# without the gate takes its scan_en port.
+proc scan_enable_net {block} {
+  foreach inst [$block getInsts] {
+    if {[string match *u_scan_enable_gate* [$inst getName]]} {
+      return [[$inst findITerm Y] getNet]
+    }
+  }
+  return [scan_port_net $block scan_en]
+}
+
 # Every DFFHQN becomes the SDFH of the same drive and Vt. SDFH has QN only, like DFFHQN, so a chain inverts
 # at every stage. SI is tied to the flop's own QN until the chains are stitched after global placement.
 proc scan_swap {} {
   set db [ord::get_db]
   set block [ord::get_db_block]
-  set scan_enable [scan_port_net $block scan_en]
+  set scan_enable [scan_enable_net $block]
   set swapped 0
 
   foreach inst [$block getInsts] {
@@ -114,35 +125,65 @@ proc scan_order {flops edge column_width} {
   return $order
 }
 
-# The net that a scan output port takes, behind its port buffer if one was inserted
+proc scan_net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# The pin that a chain ends on: the scan output port, or the input of its port buffer or test gate
 proc scan_out_sink {block bit} {
   set port [$block findBTerm "scan_out\[$bit\]"]
   if {$port eq "NULL"} {
     utl::error FLW 905 "scan_out\[$bit\] is missing"
   }
   set net [$port getNet]
-  if {$net ne "NULL"} {
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-        return [list iterm [[$iterm getInst] findITerm A]]
-      }
+  set sink [list port $port]
+  while {$net ne "NULL"} {
+    set driver [scan_net_driver $net]
+    if {$driver eq "NULL"} {
+      break
     }
+    set inst [$driver getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      set sink [list iterm [$inst findITerm A]]
+    } elseif {[string match *u_scan_out_gate* [$inst getName]]} {
+      return [list iterm [$inst findITerm A]]
+    } else {
+      break
+    }
+    set net [[$inst findITerm A] getNet]
   }
-  return [list port $port]
+  return $sink
 }
 
+# The net that a chain starts from: the scan input port, or the output of its port buffer or test gate
 proc scan_in_source {block bit} {
   set net [scan_port_net $block "scan_in\[$bit\]"]
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
-      set buffered [[$inst findITerm Y] getNet]
-      if {$buffered ne "NULL"} {
-        return $buffered
+  set source $net
+  while {1} {
+    set next NULL
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[string match *u_scan_in_gate* [$inst getName]]} {
+        return [[$inst findITerm Y] getNet]
+      }
+      if {[string match BUF* [[$inst getMaster] getName]] && [[$inst findITerm Y] getNet] ne "NULL"} {
+        set next [[$inst findITerm Y] getNet]
       }
     }
+    if {$next eq "NULL"} {
+      return $source
+    }
+    set net $next
+    set source $net
   }
-  return $net
 }
 
 # Drop tie cells that drive nothing once the scan outputs are taken from them
@@ -215,9 +256,18 @@ proc scan_stitch {bits edge sync_first} {
       }
     }
 
+    # A port that was still tied when the ports were buffered has no buffer, so the chain gets one here
     lassign [scan_out_sink $block $bit] kind sink
     if {$kind eq "port"} {
       $sink disconnect
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] scan_out_buffer_$bit]
+      set box [lindex [[lindex [$sink getBPins] 0] getBoxes] 0]
+      $buffer setLocation [$box xMin] [$box yMin]
+      $buffer setPlacementStatus PLACED
+      set port_net [odb::dbNet_create $block scan_out_port_$bit]
+      [$buffer findITerm Y] connect $port_net
+      $sink connect $port_net
+      set sink [$buffer findITerm A]
     }
     $sink connect $previous
     utl::info FLW 907 "scan chain $bit: [llength $order] flops"

@@ -18,4 +18,5 @@ set tree_nets [htree_build clk polar_engine $pitch]
 
 # Only the listed nets get a tree, so the trunk and the taps stay as built. Clock nets are not repaired,
 # because repair would buffer the trunk wires.
-set ::env(CTS_ARGS) [list -sink_clustering_enable -clk_nets [join $tree_nets]]
+set ::env(CTS_ARGS) [list -sink_clustering_enable -clk_nets [join $tree_nets] \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}]

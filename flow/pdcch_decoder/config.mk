@@ -1,6 +1,6 @@
 export PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 BLOCK_DIR    := $(PROJECT_ROOT)/flow/pdcch_decoder
-ENGINE_VIEWS := $(PROJECT_ROOT)/build/polar_engine/views
+export ENGINE_VIEWS := $(PROJECT_ROOT)/build/polar_engine/views
 
 # DESIGN
 export PLATFORM        = asap7
@@ -16,6 +16,7 @@ export BLOCK_SDC     = $(SDC_FILE)
 # The engines are hardened: the top reads their abstract and one Liberty view per corner
 export ADDITIONAL_LEFS = $(ENGINE_VIEWS)/polar_engine.lef
 export ADDITIONAL_LIBS = $(ENGINE_VIEWS)/polar_engine_SS.lib
+export ADDITIONAL_GDS  = $(PROJECT_ROOT)/build/polar_engine/results/asap7/polar_engine/eco/6_final.gds
 export GDS_ALLOW_EMPTY = fakeregfile.*
 
 export LAYER_PARASITICS_FILE = $(BLOCK_DIR)/setup.tcl
@@ -56,3 +57,5 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/lib/post_detail_place.tcl
 export PRE_CTS_TCL            = $(BLOCK_DIR)/clock.tcl
 export POST_CTS_TCL           = $(BLOCK_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN      = 10
+export SETUP_SLACK_MARGIN     = 5

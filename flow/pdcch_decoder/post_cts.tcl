@@ -6,5 +6,26 @@ source $::env(PROJECT_ROOT)/constraints/pdcch_decoder.sdc
 estimate_parasitics -placement
 htree_report_taps polar_engine
 
+# REGISTER TREE PADDING
+set insertion_file [file join $::env(ENGINE_VIEWS) polar_engine_SS.insertion]
+if {![file exists $insertion_file]} {
+  utl::error FLW 957 "no engine insertion in $insertion_file: the views come from an engine without a clock tree"
+}
+set input [open $insertion_file]
+set engine_insertion [string trim [read $input]]
+close $input
+htree_pad_registers polar_engine $engine_insertion
+
+# The port budgets follow the padded arrival
+source $::env(PROJECT_ROOT)/constraints/pdcch_decoder.sdc
+estimate_parasitics -placement
+
+# AXI HOLD
+# With both corners loaded, the AXI clock takes the slow corner's latency up to its gate at the fast
+# corner too, which shows hold misses of about 400 ps that do not exist. Hold on AXI paths is left to the
+# fast-corner repair after routing, and this exception stays in the flow's own constraints.
+set_false_path -hold -to [get_clocks axi_clk]
+set_false_path -hold -from [get_clocks axi_clk]
+
 repair_timing_helper
 detailed_placement

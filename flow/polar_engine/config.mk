@@ -56,3 +56,19 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/lib/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/lib/post_detail_place.tcl
 export SCAN_CHAINS           = 2
 export SKIP_REPORT_METRICS   = 0
+
+# CLOCK TREE
+# LVT buffers keep the engine's insertion within its share of the clock plan. Timing is repaired on the
+# built tree, once the register files are tapped.
+export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export PRE_CTS_TCL            = $(BLOCK_DIR)/pre_cts.tcl
+export POST_CTS_TCL           = $(BLOCK_DIR)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN      = 10
+export SETUP_SLACK_MARGIN     = 20
+
+# ROUTING
+# Sign-off's extraction read 11 ps less setup slack than the flow at global route, and up to 20% more slew
+# on long nets, so the flow repairs with that much to spare
+export SLEW_MARGIN = 20
+export CAP_MARGIN  = 20

@@ -27,6 +27,15 @@ if {[file exists $::env(RESULTS_DIR)/$stage.spef]} {
   estimate_parasitics -placement
 }
 
+# CLOCK INSERTION
+# The mean arrival at the engine's flops from its clock pin, which the top's register trees are padded to
+if {$::clock_tree_built} {
+  source [file join $::env(PROJECT_ROOT) flow lib macro_clock.tcl]
+  set insertion [open $views_dir/polar_engine_$tag.insertion w]
+  puts $insertion [format %.1f [macro_clock_flop_mean]]
+  close $insertion
+}
+
 # TIMING MODEL
 # Source latency stays out of the model; the top times the engine from its clock pin
 set_clock_latency -source 0 [all_clocks]
@@ -81,6 +90,9 @@ if {$tag eq "SS"} {
     utl::error FLW 942 "the abstract has no M6 obstruction to open"
   }
   regsub $pattern $text "\\1[join $m6_rects \n]\n" text
+
+  source [file join $::env(PROJECT_ROOT) flow lib abstract_pins.tcl]
+  set text [abstract_cut_pins $text $width $height 0.0 0.2]
 
   set output [open $views_dir/polar_engine.lef w]
   puts -nonewline $output $text

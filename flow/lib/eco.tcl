@@ -1,0 +1,181 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+# SOURCE DATABASE
+# The routed database of the base run, with its extracted parasitics for each loaded corner
+set source_dir $::env(ECO_SOURCE_DIR)
+read_db $source_dir/6_final.odb
+set ::clock_tree_built 1
+set ::SIGNOFF_SDC_MODE func
+source $::env(LAYER_PARASITICS_FILE)
+read_sdc $::env(ECO_SDC)
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $source_dir/6_final.spef
+}
+
+proc eco_net_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set terms {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend terms "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]"
+    }
+    dict set pins [$net getName] [lsort $terms]
+  }
+  return $pins
+}
+
+proc eco_inst_states {} {
+  set states {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set states [$inst getName] "[[$inst getMaster] getName] [$inst getLocation]"
+  }
+  return $states
+}
+
+set block [ord::get_db_block]
+set before [eco_net_pins]
+set before_insts [eco_inst_states]
+remove_fillers
+global_route -start_incremental
+
+# EDITS
+# Each output port that meets logic directly gets a buffer beside its pin
+if {"ports" in $::env(ECO_STEPS)} {
+  set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+  foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {[$port getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL" || [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set name "eco_port_buffer_[regsub -all {[^A-Za-z0-9]} [$port getName] _]"
+    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set box [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    set inner [odb::dbNet_create $block ${name}_in]
+    foreach iterm [$net getITerms] {
+      $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
+    utl::info FLW 980 "buffer at port [$port getName]"
+  }
+}
+
+if {"design" in $::env(ECO_STEPS)} {
+  repair_design
+}
+if {"setup" in $::env(ECO_STEPS)} {
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+}
+if {"hold" in $::env(ECO_STEPS)} {
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+}
+detailed_placement
+check_placement
+
+# ROUTING
+# Every net whose pins changed, moved or were resized loses its wires and is routed again, and so does
+# every net of the cells beside them, whose pin access the new cells can take away
+set after [eco_net_pins]
+set touched {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![$net isSpecial] && (![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name])} {
+    dict set touched $name 1
+  }
+}
+set changed {}
+dict for {name state} [eco_inst_states] {
+  if {![dict exists $before_insts $name] || [dict get $before_insts $name] ne $state} {
+    dict set changed $name 1
+  }
+}
+set reach [expr {[$block getDbUnitsPerMicron] * 1}]
+set boxes {}
+foreach name [dict keys $changed] {
+  set inst [$block findInst $name]
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+    [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach area $boxes {
+    lassign $area x0 y0 x1 y1
+    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+          dict set touched [[$iterm getNet] getName] 1
+        }
+      }
+      break
+    }
+  }
+}
+set rerouted 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[dict exists $touched $name]} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr rerouted
+  }
+}
+utl::info FLW 981 "$rerouted nets to route again"
+global_route -end_incremental
+
+# With nothing to route, the database stays as routed
+if {$rerouted > 0} {
+  set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -droute_end_iter 64 -verbose 1]
+  if {[env_var_exists_and_non_empty OR_SEED]} {
+    lappend route_args -or_seed $::env(OR_SEED)
+  }
+  detailed_route {*}$route_args
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# NAMES
+# A net named like an instance makes the written netlist illegal, so such a net takes a suffix
+set instance_names {}
+foreach inst [$block getInsts] {
+  dict set instance_names [$inst getName] 1
+}
+foreach net [$block getNets] {
+  if {[dict exists $instance_names [$net getName]]} {
+    utl::info FLW 982 "net [$net getName] renamed, since an instance has its name"
+    $net rename "[$net getName]_net"
+  }
+}
+
+file mkdir $::env(RESULTS_DIR)
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -144,3 +144,19 @@ Every other check passed and its pending row was removed. Two misses stay open:
   The grid needs straps over the macro rows; that changes the floorplan stage and was not run.
 * The engine's bench played only the workload run. It now plays every run of the top bench, which the
   next sign-off run measures.
+
+Recorded run (S3)
+-----------------
+
+S3 ran the whole sign-off again with the engine bench playing all twelve runs and the pending list
+updated (``signoff run signoff/polar_engine.toml -j 6 --record``, 19 min), and wrote the engine's figures
+to ``runs/signoff.csv``::
+
+    OPEN  mutants      1 of 2 items passed, 1148 s
+          fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent)
+    SIGNOFF OPEN polar_engine (not signed off): 25 passed; open: mutants, ir
+
+The gate-level simulation (24 items), DRC, LVS, equivalence and coverage passed. The five survivors
+are in ``u_engine_0``: the partial-sum word match, a gold-sequence matrix row, a pointer-table set
+condition, the engine control's done flag, the list decoder's outcome code, and the lost resets of the
+CRC payload and the chain stage's output valid.

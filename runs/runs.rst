@@ -159,6 +159,16 @@ clock tree. A dash means the stage did not produce the figure.
      - \-
      - 0 judged
      - 48.5 mW at SS; IR drop 1.56% and mutants 24 of 30 open
+   * - S3
+     - polar_engine
+     - whole sign-off, recorded
+     - c0b8098
+     - +23.8
+     - 0
+     - +9.8
+     - \-
+     - 0 judged
+     - SIGNOFF OPEN: 25 passed; IR drop 1.56% and mutants 25 of 30 open
 
 Records: ``engine_first_synthesis.rst`` (E1 to E5), ``top_first_placement.rst`` (T1, T2), ``mutants_first.rst`` (M1),
 ``mutants_second.rst`` (M2), ``engine_first_route.rst`` (E6, S1), ``top_first_route.rst`` (T3, T4).

@@ -8,71 +8,75 @@ RNTI masking). Detected DCIs leave on a 64-bit valid/ready port. Firmware progra
 AXI4-Lite at half the core clock. The top is `pdcch_decoder`; the engine partition is `polar_engine`,
 placed eight times, with one 128x64 channel buffer and four 64x64 path memories each (40 SRAM macros).
 
-![Placed engine, run E5](runs/polar_engine_place.png)
+![Routed engine, run E7 after its ECO](runs/polar_engine_route.png)
 
-The design is **not signed off**. The RTL passes its testbench, and the engine is placed at the
-specification's clock with every floorplan and scan target met. The top is placed but misses setup,
-and routing, the clock trees, GDS and the full sign-off run are open (see Status).
+The design is **not signed off**. Both levels are taken to GDS by `make signoff`. The engine passes every
+sign-off check but its static IR drop and its mutant bar (run S3, SIGNOFF OPEN). The top's first sign-off run and the
+open items of both levels are listed under Status and in `signoff/pending`.
 
 ## Targets and results
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock | 983.04 MHz (1017.25 ps) | engine placed with +49.5 ps of setup slack at SS; top -283.6 ps placed, all on scan paths in functional mode | E5, da80208; T2 |
-| decode cycles, N = 512, K = 164 | at most 1,800 | 1,624 | testbench workload run, d79cc11 |
-| slot cycles, 80 decodings | at most 18,500 | 14,491 (17,822 with every return at 40 cycles) | testbench workload run, d79cc11 |
-| engine cells | 42,000 (planned 21,000) | 54,715 synthesized, 53,163 placed | E2, E5 |
-| top cells, own logic | 30,000 (planned 15,000) | 30,210 placed | T2 |
-| SLVT share | at most 32% per level | engine 13.8%, top 13.1% | E5, T2 |
-| engine utilization | 53% | 51.7% | E5 |
-| placed WNS | no worse than -51 ps | engine 0 ps, top -283.6 ps | E5, T2 |
-| clock insertion, skew, tap spread | 595 ps, 100 ps, 15 ps | not measured (no clock tree yet) | |
-| hold buffers | under 8% of cell area | not measured | |
-| static IR drop | engine 0.5%, top 2.5% | not measured | |
-| LLR return latency | at most 8 cycles | 8 at N = 128 and 512, every engine | `make check-llr_latency`, 3639bc1 |
+| core clock, engine | 983.04 MHz (1017.25 ps) | setup +23.8 ps, hold +9.8 ps at sign-off, both modes, SS and FF | S2, c0b8098 |
+| core clock, top | 983.04 MHz | -24.8 ps setup after global-route repair (`dci_ready` to `u_dci_collector.sent_count`) | T4, c0b8098 |
+| decode cycles, N = 512, K = 164 | at most 1,800 | 1,624 | testbench workload run, b79fa31 |
+| slot cycles, 80 decodings | at most 18,500 | 14,491 (17,822 with every return at 40 cycles) | testbench workload run, b79fa31 |
+| engine cells | 42,000 (planned 21,000) | 55,359 synthesized | S3 |
+| top cells, own logic | 30,000 (planned 15,000) | 30,307 placed | T3 |
+| clock insertion to engine flops | at most 595 ps | 537 ps at SS (taps 324.6 ps, engine 211 ps), placement parasitics | T4 |
+| tap spread | at most 15 ps | 0.3 ps at SS, placement parasitics | T4 |
+| static IR drop | engine 0.5%, top 2.5% | engine 1.56% (miss) | S2 |
+| engine power | | 48.5 mW at SS | S2 |
+| mutants | 85% and 70% | top 27 of 30 and 17 of 20; engine 25 of 30 with all twelve runs (miss by one) | M2, S3 |
+| coverage, lines and branches | 90% | met at both levels | S2, c0b8098 |
+| LLR return latency | at most 8 cycles | 8 at N = 128 and 512, every engine | `make check-llr_latency`, b79fa31 |
 
 Runs are listed in [runs/runs.rst](runs/runs.rst), each with its record.
 
 ## Status
 
 Closed: the specification (`doc/interface.rst`, `doc/plan.rst`), the design review table
-(`doc/design_review.rst`), the bit-accurate reference model (`model/`) and its generated cases
-(`tests/cases/`), the complete RTL of both levels, the self-checking testbench with all its runs
-passing, constraints for both modes and both levels, and both levels' flows through placement, with the
-engine meeting its timing, floorplan and scan targets.
+(`doc/design_review.rst`), the bit-accurate reference model (`model/`) and its generated cases, the RTL
+of both levels, frozen at b79fa31 (see the plan's section on the RTL freeze; later RTL changes name their
+reason), the self-checking testbench with all twelve runs passing, constraints for both modes at both
+levels, and the engine from RTL to GDS with its ECO stage.
 
 Open, each with its reason:
 
+- Engine static IR drop, 1.56% against 0.5%: the path memories' M4 supply bars are reached from the M5
+  straps only. The grid needs straps over the macro rows, which changes the floorplan stage.
+- Engine mutants, 24 of 30 with the workload run alone; the engine bench now plays every run.
+- The register files' clock pins arrive 7 to 25 ps ahead of the engine's flops, short of the plan's
+  40 ps.
+- Top setup misses on the `dci_ready` path (deep logic behind a 55% input budget, and port registers
+  clocked up to 53 ps apart) and the top's sign-off items listed in `signoff/pending`.
 - The engine is 2.6 times its planned size. `LIST_SIZE` = 4 is kept because the requirements fix the
   macro count at 40; the count at other list sizes is in the runs table.
-- The top is placed (run T2) but misses setup by 283.6 ps, entirely on scan paths in functional mode;
-  registered scan-enable and scan-output stages near each engine are the planned fix.
-- Both clock trees (the H-tree script has run once outside the flow), routing, GDS, the hand-off views
-  and the full sign-off run are not done yet, so `make signoff` is not available. Every check that
-  cannot pass yet is listed in `signoff/pending`.
-- Mutants: 25 of 30 and 12 of 20 caught (run M1), under the 85% and 70% bars; the survivors are
-  listed in `runs/mutants_first.rst` and need better tests. Coverage and gate-level simulation are not in
-  CI yet.
-- The items that `signoff` does not measure have scripts under `scripts/checks/`; those that need a
-  routed layout have not run.
+- The top's own cell count (30,307) is above the plan's 30,000 and within sign-off's 45,000.
 
 ## Building and testing
 
 Tools needed, as installed on the chip machine: Yosys (with read_slang), Verilator, Icarus Verilog,
 OpenROAD with OpenROAD-flow-scripts (`$FLOW_HOME`, platform asap7), OpenSTA, KLayout, Python 3 with
 NumPy, and the `signoff` command, which is the project's sign-off and is not part of this repository.
+Only its SIGNOFF PASS signs a level off.
 
 The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the lock, design and testbench checks of `signoff` at both levels (mutants at the top), the model's self-checks, the
-engine flow through global placement with its floorplan check, and `signoff run --early` on each level.
+It runs the lock, design, testbench and coverage checks of `signoff` at both levels (mutants at the
+top), the model's self-checks, the RTL checks, the engine flow through placement with its floorplan
+check, and `signoff run --early` on each level.
 
 Other targets:
 
-    make polar_engine-place      # engine: synthesis, floorplan, scan, power grid, placement
-    make pdcch_decoder-place     # top, with the engines as hardened macros
+    make signoff                 # both levels to GDS, sign-off at each level, then the layout checks
+    make polar_engine-eco        # engine to GDS with its ECO stage
+    make pdcch_decoder-final     # top to GDS on the engine's views
+    make handoff                 # top's GDS, LEF, Liberty, netlist, SPEF and SDC in build/handoff
+    make pictures                # layout pictures of both levels under runs/
     python3 model/gen_cases.py   # regenerate tests/cases from the model
 
 `build/` holds every result and is not committed.

@@ -103,8 +103,19 @@ The first tree (run T3, on the routed engine's views before its ECO) had these f
 An earlier trial with RVT trunk buffers every 100 um and no repeater gave 486 ps at the taps and 717 ps
 at the engines' flops, so the trunk was changed to SLVT with shorter stages.
 
+Routing
+-------
+
+Global routing of T4 had no overflow, with M3 the busiest layer at 21%. Detailed routing stood at 7,340
+violations after two iterations of 17 and 21 minutes on 8 threads (17,431 after the first), far slower
+than the denser engine, and had not converged when the pass ended. The cause has not been read from the
+router's markers yet; the suspects are the pin windows in the engine abstract and the 517 M6 obstruction
+strips of each engine.
+
 Open points
 -----------
+
+* Detailed routing of the top, and everything after it: GDS, hand-off views, sign-off, flat timing.
 
 * The top's own cell count is above the plan's 30,000 after placement (30,307 in T3); sign-off's size
   limit is 45,000.

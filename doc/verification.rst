@@ -203,5 +203,5 @@ Open points
   stop went.
 * The LLR latency of DR-1 is inside the block and is measured by its own script, not at the ports.
   DR-8 and DR-12 to DR-15 are physical findings and have no bench run.
-* Writes to read-only registers are not checked, because the specification gives no response for
-  them.
+* Writes to read-only registers are not checked. The interface specification now gives their response
+  (OKAY, with nothing changed), so this is a gap of the bench.

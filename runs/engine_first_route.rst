@@ -156,7 +156,19 @@ to ``runs/signoff.csv``::
           fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent)
     SIGNOFF OPEN polar_engine (not signed off): 25 passed; open: mutants, ir
 
-The gate-level simulation (24 items), DRC, LVS, equivalence and coverage passed. The five survivors
+The gate-level simulation (24 items), DRC, LVS, equivalence and coverage passed. The seven survivors
 are in ``u_engine_0``: the partial-sum word match, a gold-sequence matrix row, a pointer-table set
 condition, the engine control's done flag, the list decoder's outcome code, and the lost resets of the
-CRC payload and the chain stage's output valid.
+CRC payload and the chain stage's output valid (five drawn over all modules, two in control logic).
+
+Project checks on the engine
+----------------------------
+
+The layout checks that can run on one level were run on the engine of E7 after its ECO::
+
+    slvt_share PASS: SLVT cells polar_engine 7388 of 56002 (13.2%), limit 32% per level
+    hold_buffer_share PASS: polar_engine 1269 buffers, 1.26% of the cell area, limit under 8% per level
+    scan_shift PASS: 2 of 2 chains shift intact, 6310 of 6310 scan flops
+
+``make checks-layout`` still fails as a whole, because flat timing, clock insertion and the top's
+shares need the routed top, which does not exist yet.

@@ -169,6 +169,16 @@ clock tree. A dash means the stage did not produce the figure.
      - \-
      - 0 judged
      - SIGNOFF OPEN: 25 passed; IR drop 1.56% and mutants 25 of 30 open
+   * - T4
+     - pdcch_decoder
+     - detailed routing, not converged
+     - c0b8098
+     - -24.8 at global route
+     - -108.3
+     - +10.0 (AXI hold left to sign-off)
+     - 0
+     - 7,340 after iteration 1
+     - taps 327.0 ps, spread 0.3 ps, top flops 545.5 ps, engine flops 537.3 ps
 
 Records: ``engine_first_synthesis.rst`` (E1 to E5), ``top_first_placement.rst`` (T1, T2), ``mutants_first.rst`` (M1),
 ``mutants_second.rst`` (M2), ``engine_first_route.rst`` (E6, S1), ``top_first_route.rst`` (T3, T4).

@@ -94,3 +94,37 @@ Routing attempts
   repeater now stands 3 um west of the centre line.
 * The test gates' outputs are constant in func, so ``scan_enable`` went to routing unbuffered with 5,671
   loads (DRT-0120). Placement repair now buffers it with ``scan_mode`` free.
+
+T4: the top on the final engine views
+-------------------------------------
+
+T4 took the top of commit c0b8098 from synthesis on the views of the engine after its ECO (E7), with 8
+threads: synthesis to placement 10 min, tree 6 min, global routing 5 min::
+
+    [INFO FLW-0952] tap u_engine_0: 327.0 ps
+    [INFO FLW-0953] tap spread: 0.3 ps
+    [INFO FLW-0956] padding 1: top flops 545.5 ps, engine flops 537.3 ps
+    [INFO RSZ-0032] Inserted 851 hold buffers.
+    Total          6936791        667725            9.63%             0 /  0 /  0
+        final |       2 |     124 |       13 |      0 |     9 |    +0.0% |  -24.769 |    -7520.7 |     -108.3 |     32 | u_dci_collector.sent_count\[8\]$_SDFFE_PP0P_/D
+
+Global routing had no overflow, with M3 the busiest layer at 21%. Setup after its repair is -24.8 ps on
+32 endpoints, all behind ``dci_ready``; hold is met in the flow's own constraints (AXI hold aside).
+
+Detailed routing did not converge in the time this pass had::
+
+    [INFO DRT-0199]   Number of violations = 17431.
+    [INFO DRT-0199]   Number of violations = 7340.
+
+The first two iterations took 17 and 21 minutes on 8 threads at 22 GB, for a top whose layers are at
+most a fifth used, against 9 and 7 minutes for the denser engine. The run was still in its third
+iteration when this pass ended, so the top has no GDS, no hand-off views and no sign-off run yet, and
+the cause was not read from the router's markers (its first marker report comes at iteration 5). The
+suspects are the engine abstract's pin windows on M4 and M5 and the 517 M6 obstruction strips of each
+engine, which every router worker over an engine has to check.
+
+Open after T4:
+
+* detailed routing of the top, then its final report, GDS, hand-off views and sign-off;
+* the ``dci_ready`` path (-24.8 ps) and the spread of the port registers' clock arrival (53 ps);
+* AXI hold, which the flow leaves to sign-off's single-corner analysis.

@@ -10,26 +10,29 @@ placed eight times, with one 128x64 channel buffer and four 64x64 path memories 
 
 ![Routed engine, run E7 after its ECO](runs/polar_engine_route.png)
 
-The design is **not signed off**. Both levels are taken to GDS by `make signoff`. The engine passes every
-sign-off check but its static IR drop and its mutant bar (run S3, SIGNOFF OPEN). The top's first sign-off run and the
-open items of both levels are listed under Status and in `signoff/pending`.
+The design is **not signed off**. The engine is routed to GDS and passes every sign-off check but its
+static IR drop and its mutant bar (run S3, SIGNOFF OPEN). The top is placed, its H-tree and clock trees
+are built and it is globally routed with no overflow, but its detailed routing did not converge in this
+pass (run T4), so it has no GDS and no sign-off run yet. Every open item is listed under Status and in
+`signoff/pending`.
 
 ## Targets and results
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock, engine | 983.04 MHz (1017.25 ps) | setup +23.8 ps, hold +9.8 ps at sign-off, both modes, SS and FF | S2, c0b8098 |
-| core clock, top | 983.04 MHz | -24.8 ps setup after global-route repair (`dci_ready` to `u_dci_collector.sent_count`) | T4, c0b8098 |
+| core clock, engine | 983.04 MHz (1017.25 ps) | setup +23.8 ps, hold +9.8 ps at sign-off, both modes, SS and FF | S3, c0b8098 |
+| core clock, top | 983.04 MHz | -24.8 ps setup after global-route repair (`dci_ready` to `u_dci_collector.sent_count`); not routed | T4, c0b8098 |
 | decode cycles, N = 512, K = 164 | at most 1,800 | 1,624 | testbench workload run, b79fa31 |
 | slot cycles, 80 decodings | at most 18,500 | 14,491 (17,822 with every return at 40 cycles) | testbench workload run, b79fa31 |
 | engine cells | 42,000 (planned 21,000) | 55,359 synthesized | S3 |
 | top cells, own logic | 30,000 (planned 15,000) | 30,307 placed | T3 |
 | clock insertion to engine flops | at most 595 ps | 537 ps at SS (taps 324.6 ps, engine 211 ps), placement parasitics | T4 |
 | tap spread | at most 15 ps | 0.3 ps at SS, placement parasitics | T4 |
-| static IR drop | engine 0.5%, top 2.5% | engine 1.56% (miss) | S2 |
-| engine power | | 48.5 mW at SS | S2 |
+| static IR drop | engine 0.5%, top 2.5% | engine 1.56% (miss); top not measured | S3 |
+| engine power | | 48.5 mW at SS | S3 |
+| SLVT share, hold buffers | 32% of cells, 8% of cell area | engine 13.2% and 1.26%; top not routed | E7 |
 | mutants | 85% and 70% | top 27 of 30 and 17 of 20; engine 25 of 30 with all twelve runs (miss by one) | M2, S3 |
-| coverage, lines and branches | 90% | met at both levels | S2, c0b8098 |
+| coverage, lines and branches | 90% | met at both levels | S3 and a top coverage run, c0b8098 |
 | LLR return latency | at most 8 cycles | 8 at N = 128 and 512, every engine | `make check-llr_latency`, b79fa31 |
 
 Runs are listed in [runs/runs.rst](runs/runs.rst), each with its record.
@@ -49,8 +52,13 @@ Open, each with its reason:
 - Engine mutants, 24 of 30 with the workload run alone; the engine bench now plays every run.
 - The register files' clock pins arrive 7 to 25 ps ahead of the engine's flops, short of the plan's
   40 ps.
-- Top setup misses on the `dci_ready` path (deep logic behind a 55% input budget, and port registers
-  clocked up to 53 ps apart) and the top's sign-off items listed in `signoff/pending`.
+- Top detailed routing: 17,431 then 7,340 violations after two iterations of 17 and 21 minutes (T4),
+  with the engine abstract's pin windows and M6 strips as the suspects. The top's GDS, hand-off views,
+  sign-off run, flat timing and clock insertion check wait for it.
+- Top setup misses on the `dci_ready` path by 24.8 ps after global routing (deep logic behind a 55%
+  input budget, and port registers clocked up to 53 ps apart).
+- AXI hold is left to sign-off's single-corner analysis, because the flow's two-corner session gives the
+  AXI clock the slow latency at the fast corner; it is not measured yet.
 - The engine is 2.6 times its planned size. `LIST_SIZE` = 4 is kept because the requirements fix the
   macro count at 40; the count at other list sizes is in the runs table.
 - The top's own cell count (30,307) is above the plan's 30,000 and within sign-off's 45,000.

@@ -107,7 +107,8 @@ Routing
 -------
 
 Global routing of T4 had no overflow, with M3 the busiest layer at 21%. Detailed routing stood at 7,340
-violations after two iterations of 17 and 21 minutes on 8 threads (17,431 after the first), far slower
+violations after two iterations of 17 and 21 minutes on 8 threads (17,431 after the first) and 6,559
+after the third, far slower
 than the denser engine, and had not converged when the pass ended. The cause has not been read from the
 router's markers yet; the suspects are the pin windows in the engine abstract and the 517 M6 obstruction
 strips of each engine.

@@ -177,7 +177,7 @@ clock tree. A dash means the stage did not produce the figure.
      - -108.3
      - +10.0 (AXI hold left to sign-off)
      - 0
-     - 7,340 after iteration 1
+     - 6,559 after iteration 2
      - taps 327.0 ps, spread 0.3 ps, top flops 545.5 ps, engine flops 537.3 ps
 
 Records: ``engine_first_synthesis.rst`` (E1 to E5), ``top_first_placement.rst`` (T1, T2), ``mutants_first.rst`` (M1),

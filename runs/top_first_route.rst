@@ -115,13 +115,14 @@ Detailed routing did not converge in the time this pass had::
 
     [INFO DRT-0199]   Number of violations = 17431.
     [INFO DRT-0199]   Number of violations = 7340.
+    [INFO DRT-0199]   Number of violations = 6559.
 
 The first two iterations took 17 and 21 minutes on 8 threads at 22 GB, for a top whose layers are at
-most a fifth used, against 9 and 7 minutes for the denser engine. The run was still in its third
-iteration when this pass ended, so the top has no GDS, no hand-off views and no sign-off run yet, and
-the cause was not read from the router's markers (its first marker report comes at iteration 5). The
-suspects are the engine abstract's pin windows on M4 and M5 and the 517 M6 obstruction strips of each
-engine, which every router worker over an engine has to check.
+most a fifth used, against 9 and 7 minutes for the denser engine, and the third left 6,559 violations.
+The run was in its fourth iteration when this pass ended, so the top has no GDS, no hand-off views and no
+sign-off run yet. The cause was not read from the router's markers, whose first report comes at
+iteration 5. The suspects are the engine abstract's pin windows on M4 and M5 and the 517 M6 obstruction
+strips of each engine, which every router worker over an engine has to check.
 
 Open after T4:
 

@@ -52,7 +52,7 @@ Open, each with its reason:
 - Engine mutants, 24 of 30 with the workload run alone; the engine bench now plays every run.
 - The register files' clock pins arrive 7 to 25 ps ahead of the engine's flops, short of the plan's
   40 ps.
-- Top detailed routing: 17,431 then 7,340 violations after two iterations of 17 and 21 minutes (T4),
+- Top detailed routing: 17,431, 7,340 and 6,559 violations after three iterations (T4), far from converging,
   with the engine abstract's pin windows and M6 strips as the suspects. The top's GDS, hand-off views,
   sign-off run, flat timing and clock insertion check wait for it.
 - Top setup misses on the `dci_ready` path by 24.8 ps after global routing (deep logic behind a 55%

@@ -112,7 +112,9 @@ module dci_collector (
   reg       slot_active;
   reg       list_restarted;              // list_done seen low since the slot start
   reg [8:0] ended_count;
+  reg [8:0] ended_count_plus_one;        // ended_count + 1, kept in a register of its own
   reg [8:0] sent_count;
+  reg [8:0] sent_count_plus_one;         // sent_count + 1, likewise
   reg       output_is_slot_done;
 
   wire slot_done_ready = slot_active & list_restarted & list_done & (ended_count == list_count) & ~in_packet;
@@ -121,14 +123,22 @@ module dci_collector (
   wire [63:0] marker_beat    = {1'b1, 63'd0};
 
   // OUTPUT SELECTION
-  // Headers of decodings without a DCI are dropped whether or not the output is free.
+  // Headers of decodings without a DCI are dropped whether or not the output is free. The choice of the
+  // next beat depends on registers only, and dci_ready joins it last, through output_free: dci_ready has
+  // 45% of the period left after its input budget (timing report of top run T4, where the choice and the
+  // counters below were built after it).
   wire output_free  = ~dci_valid | dci_ready;
   wire header_ready = head_valid & ~in_packet;
 
-  wire send_marker    = output_free & marker_pending;
-  wire send_payload   = output_free & ~marker_pending & in_packet & head_valid;
-  wire send_slot_done = output_free & ~marker_pending & slot_done_ready;
-  wire send_header    = output_free & ~marker_pending & ~slot_done_ready & header_ready & head_detected;
+  wire pick_marker    = marker_pending;
+  wire pick_payload   = ~marker_pending & in_packet & head_valid;
+  wire pick_slot_done = ~marker_pending & slot_done_ready;
+  wire pick_header    = ~marker_pending & ~slot_done_ready & header_ready & head_detected;
+
+  wire send_marker    = output_free & pick_marker;
+  wire send_payload   = output_free & pick_payload;
+  wire send_slot_done = output_free & pick_slot_done;
+  wire send_header    = output_free & pick_header;
   wire drop_header    = header_ready & ~head_detected;
   wire header_taken   = send_header | drop_header;
 
@@ -141,18 +151,18 @@ module dci_collector (
       dci_last <= 1'b0;
       output_is_slot_done <= 1'b0;
     end else if (output_free) begin
-      dci_valid <= send_marker | send_payload | send_slot_done | send_header;
-      output_is_slot_done <= send_slot_done;
-      if (send_marker) begin
+      dci_valid <= pick_marker | pick_payload | pick_slot_done | pick_header;
+      output_is_slot_done <= pick_slot_done;
+      if (pick_marker) begin
         dci_data <= marker_beat;
         dci_last <= 1'b1;
-      end else if (send_payload) begin
+      end else if (pick_payload) begin
         dci_data <= head_data;
         dci_last <= head_last;
-      end else if (send_slot_done) begin
+      end else if (pick_slot_done) begin
         dci_data <= slot_done_beat;
         dci_last <= 1'b1;
-      end else if (send_header) begin
+      end else if (pick_header) begin
         dci_data <= dci_header;
         dci_last <= 1'b0;
       end
@@ -180,12 +190,16 @@ module dci_collector (
       slot_active <= 1'b0;
       list_restarted <= 1'b0;
       ended_count <= 9'd0;
+      ended_count_plus_one <= 9'd1;
       sent_count <= 9'd0;
+      sent_count_plus_one <= 9'd1;
     end else if (slot_start) begin
       slot_active <= 1'b1;
       list_restarted <= 1'b0;
       ended_count <= 9'd0;
+      ended_count_plus_one <= 9'd1;
       sent_count <= 9'd0;
+      sent_count_plus_one <= 9'd1;
     end else begin
       if (send_slot_done) begin
         slot_active <= 1'b0;
@@ -194,10 +208,12 @@ module dci_collector (
         list_restarted <= 1'b1;
       end
       if (header_taken) begin
-        ended_count <= ended_count + 9'd1;
+        ended_count <= ended_count_plus_one;
+        ended_count_plus_one <= ended_count_plus_one + 9'd1;
       end
       if (send_header) begin
-        sent_count <= sent_count + 9'd1;
+        sent_count <= sent_count_plus_one;
+        sent_count_plus_one <= sent_count_plus_one + 9'd1;
       end
     end
   end

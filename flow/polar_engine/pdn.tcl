@@ -30,7 +30,12 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# The register files have their supply pins on M4, reached from the core grid's M5 straps
+# The register files have their supply pins on M4 bars across their width. With the core grid alone one
+# M5 strap of each net crossed a path memory, and the static drop there was 1.56% in sign-off run S3. Their
+# own grid puts a pair of M5 straps every 1.08 um over each register file, tied to the M4 bars below and
+# to the core grid's M6 straps above.
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells {fakeregfile_64x64 fakeregfile_128x64} \
   -orient {R0 MX MY} -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid macros -layer M5 -width 0.216 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}

@@ -42,40 +42,86 @@ set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name polar_engine_$tag -cell_name polar_engine $views_dir/polar_engine_$tag.lib
 
 # ABSTRACT
-# Written with the slow corner only. Every occupied layer is blocked whole, then M6 is opened again on
-# the tracks that the engine flow reserved for the top, so the top's router sees every third track free.
+# Written with the slow corner only. Every occupied layer is blocked whole, except M6 and the pins.
+# On M6 each track that the engine may use is blocked by a rectangle of the track's own width, so the top's
+# router applies the minimum spacing beside it. One rectangle across several tracks would count as wide
+# metal, which needs 72 nm of space (M6 spacing table) where a top wire on a kept track has 32 nm; in run
+# T4 that gave about 3,100 M6 spacing markers that no routing iteration removed. Kept tracks, and tracks
+# under the supply straps (which the abstract shows as pins), get no rectangle; tracks under an M6 signal
+# pin are blocked up to the pin only.
 if {$tag eq "SS"} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set m6 [[[ord::get_db] getTech] findLayer M6]
   set width [expr {[[$block getDieArea] xMax] / double($dbu)}]
   set height [expr {[[$block getDieArea] yMax] / double($dbu)}]
+  set m6_pitch 0.064
+  set m6_offset 0.016
+  set m6_half_width 0.016
+  set m6_end_spacing 0.04
 
   set reserved {}
   foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
     if {[$box getTechLayer] eq $m6} {
-      lappend reserved [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      lappend reserved [expr {round(([$box yMin] + [$box yMax]) / 2.0)}]
     }
   }
-  set reserved [lsort -real $reserved]
   if {[llength $reserved] == 0} {
     utl::error FLW 941 "$stage has no reserved M6 tracks"
   }
 
-  # A top wire on a reserved track is 32 nm wide and needs 32 nm of space either side
-  set clearance 0.048
-  set m6_rects {}
-  set low 0.0
-  foreach track $reserved {
-    set high [expr {$track - $clearance}]
-    if {$high > $low} {
-      lappend m6_rects [format "     RECT  0 %.3f %.3f %.3f ;" $low $width $high]
+  # Supply straps and signal pins on M6, as y ranges (and the pin's west end) in database units
+  set straps {}
+  set signal_pins {}
+  foreach port [$block getBTerms] {
+    foreach pin [$port getBPins] {
+      foreach box [$pin getBoxes] {
+        if {[$box getTechLayer] ne $m6} {
+          continue
+        }
+        if {[$port getSigType] in {POWER GROUND}} {
+          lappend straps [list [$box yMin] [$box yMax]]
+        } else {
+          lappend signal_pins [list [$box yMin] [$box yMax] [$box xMin]]
+        }
+      }
     }
-    set low [expr {$track + $clearance}]
   }
-  if {$low < $height} {
-    lappend m6_rects [format "     RECT  0 %.3f %.3f %.3f ;" $low $width $height]
+  if {[llength $straps] == 0} {
+    utl::error FLW 944 "$stage has no M6 supply pins"
+  }
+
+  set m6_rects {}
+  set blocked 0
+  set track_count [expr {int(($height - $m6_offset) / $m6_pitch) + 1}]
+  for {set track 0} {$track < $track_count} {incr track} {
+    set centre [expr {round(($m6_offset + $track * $m6_pitch) * $dbu)}]
+    set low [expr {$centre - round($m6_half_width * $dbu)}]
+    set high [expr {$centre + round($m6_half_width * $dbu)}]
+    if {$centre in $reserved} {
+      continue
+    }
+    set covered 0
+    foreach strap $straps {
+      lassign $strap strap_low strap_high
+      if {$high > $strap_low && $low < $strap_high} {
+        set covered 1
+      }
+    }
+    if {$covered} {
+      continue
+    }
+    set right $width
+    foreach pin $signal_pins {
+      lassign $pin pin_low pin_high pin_left
+      if {$high > $pin_low && $low < $pin_high} {
+        set right [expr {min($right, $pin_left / double($dbu) - $m6_end_spacing)}]
+      }
+    }
+    lappend m6_rects [format "     RECT  0 %.3f %.3f %.3f ;" [expr {$low / double($dbu)}] $right \
+      [expr {$high / double($dbu)}]]
+    incr blocked
   }
 
   set bloated $views_dir/polar_engine.bloated.lef
@@ -91,11 +137,17 @@ if {$tag eq "SS"} {
   }
   regsub $pattern $text "\\1[join $m6_rects \n]\n" text
 
+  # Pins are opened by 72 nm along the edge, the wide-metal space, and by 0.2 um on the layer above. With
+  # no layer above open, the router found no access point on some M4 pins (DRT-0073).
   source [file join $::env(PROJECT_ROOT) flow lib abstract_pins.tcl]
-  set text [abstract_cut_pins $text $width $height 0.0 0.2]
+  set exact $views_dir/polar_engine.exact.lef
+  write_abstract_lef -bloat_factor 0 $exact
+  set shapes [abstract_edge_shapes $exact {M4 M5} $width $height 1.0]
+  file delete $exact
+  set text [abstract_cut_pins $text $width $height 0.072 0.2 $shapes]
 
   set output [open $views_dir/polar_engine.lef w]
   puts -nonewline $output $text
   close $output
-  utl::info FLW 943 "abstract: [llength $reserved] M6 tracks open for the top"
+  utl::info FLW 943 "abstract: [llength $reserved] M6 tracks open for the top, $blocked blocked one by one"
 }

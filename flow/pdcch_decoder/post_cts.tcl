@@ -16,6 +16,13 @@ set engine_insertion [string trim [read $input]]
 close $input
 htree_pad_registers polar_engine $engine_insertion
 
+# PORT REGISTER SKEW
+# Registers on port paths more than 12 ps ahead of their clock's mean at the slow corner get clock
+# buffers, so that they stay within sign-off's 30 ps once routed
+source [file join $::env(PROJECT_ROOT) flow lib port_skew.tcl]
+estimate_parasitics -placement
+port_skew_balance {core_clk axi_clk} slow 12.0 BUFx2_ASAP7_75t_R 8
+
 # The port budgets follow the padded arrival
 source $::env(PROJECT_ROOT)/constraints/pdcch_decoder.sdc
 estimate_parasitics -placement

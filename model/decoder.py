@@ -25,7 +25,7 @@ class Result:
 
 
 class Path:
-    __slots__ = ("alpha", "left", "beta", "metric", "parity", "fail", "match", "bits")
+    __slots__ = ("alpha", "left", "beta", "metric", "parity", "fail", "match", "bits", "ranks")
 
     def clone(self):
         other = Path()
@@ -37,6 +37,7 @@ class Path:
         other.fail = self.fail
         other.match = self.match
         other.bits = list(self.bits)
+        other.ranks = list(self.ranks)
         return other
 
 
@@ -135,6 +136,7 @@ class ListDecoder:
             value = index & 1
             child.metric = metric
             child.bits.append(value)
+            child.ranks.append(len(survivors))
             child.beta[1] = np.array([value], dtype=np.int32)
             self.crc_step(child, self.info_rank[position], value)
             survivors.append(child)
@@ -191,6 +193,7 @@ class ListDecoder:
         start.fail = False
         start.match = self.rnti_mask
         start.bits = []
+        start.ranks = []
         self.paths = [start]
         try:
             self.node(self.n, 0)

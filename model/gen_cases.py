@@ -25,7 +25,7 @@ MODE_NAMES = {REPETITION: "rep", PUNCTURING: "punct", SHORTENING: "short"}
 OUTCOME_NAMES = {DETECTED: "detected", REJECT_CRC: "early_crc", REJECT_THRESHOLD: "threshold", CRC_FAILED: "crc_failed"}
 BUNDLE_CODES = {2: 0, 3: 1, 6: 2}
 HIGH_SNR = (20.0, 4.0)
-SEARCH_ATTEMPTS = 200
+SEARCH_ATTEMPTS = 1000
 
 
 def bits_hex(bits):
@@ -96,12 +96,15 @@ class Case:
 
     # STIMULUS
 
-    # want: None, "list" (list size 2 misses the DCI that list size 4 finds) or "failed" (a path that
-    # failed a distributed CRC bit ends with a smaller metric than the reported one); the noise is
-    # drawn again until the model shows that property
-    def send(self, carrier, space, level, m, size_index, rnti_index, snr=HIGH_SNR, payload=None, note="", want=None):
+    # want: None, "list" (list size 2 misses the DCI that list size 4 finds), "failed" (a path that
+    # failed a distributed CRC bit ends with a smaller metric than the reported one) or "fourth" (see
+    # holds_fourth); the noise is drawn again until the model shows that property. span keeps the DCI on
+    # e-positions first to end - 1 and sets every other LLR of the candidate to 0.
+    def send(self, carrier, space, level, m, size_index, rnti_index, snr=HIGH_SNR, payload=None, note="", want=None,
+             span=None):
         self.transmissions.append(dict(carrier=carrier, space=space, level=level, m=m, size_index=size_index,
-                                       rnti_index=rnti_index, snr=snr, payload=payload, note=note, want=want))
+                                       rnti_index=rnti_index, snr=snr, payload=payload, note=note, want=want,
+                                       span=span))
 
     def expect(self, carrier, space, level, m, size_index, outcome, final_metric=None):
         self.expectations.append((carrier, space, level, m, size_index, outcome, final_metric))
@@ -147,6 +150,9 @@ class Case:
                     payload = self.rng.integers(0, 2, decoding.a).tolist()
                 bits = transmit_bits(payload, decoding.rnti[entry["rnti_index"]], decoding)
                 modulate(image, addresses, bits, self.rng, *entry["snr"])
+                if entry["span"] is not None:
+                    first, end = entry["span"]
+                    constant_fill(image, addresses[:first] + addresses[end:], 0)
                 if entry["want"] is None or shows(entry["want"], decoding, addresses, image, payload):
                     break
             else:
@@ -226,8 +232,22 @@ def shows(want, decoding, addresses, image, payload):
     if want == "list":
         short = decode(d, *arguments, list_size=2)
         return not short.detected or short.payload != payload
+    if want == "fourth":
+        return holds_fourth(decoder)
     reported = min(path.metric for path in decoder.paths if not path.fail)
     return any(path.fail and path.metric < reported for path in decoder.paths)
+
+
+def holds_fourth(decoder):
+    # The partial sums of the left 64-bit half of a 128-bit node are used again when the decoder moves
+    # right at the 256-bit or 512-bit node above, unless the 128-bit node is the last one of the code. The
+    # reported path must have been the last list entry after the final information bit of such a half.
+    reported = min((path for path in decoder.paths if not path.fail), key=lambda path: path.metric)
+    for start in range(0, decoder.n - 128, 128):
+        count = sum(1 for position in decoder.info if position < start + 64)
+        if count and reported.ranks[count - 1] == decoder.list_size - 1:
+            return True
+    return False
 
 
 def key(decoding):
@@ -475,7 +495,30 @@ def case_dense_repetition():
     return dense_case("dense_repetition", 909, repetition=True)
 
 
-CASES = [case_basic, case_interleaved, case_workload, case_extremes, case_early_reject, case_rnti, case_overlap, case_overflow, case_dense, case_dense_repetition]
+def case_copies():
+    # Each AL 16 DCI is sent on one repetition copy only, so its decoding rests on that copy's descrambling
+    case = Case("copies", seed=1010)
+    case.carrier(0, slot=38, rnti=[0x51C7, 0x0000, 0x0000, 0x0000])
+    case.coreset(0, 0, n_rb=96, duration=3, base=0x0600, n_id=2021)
+    case.space(0, 0, coreset=0, ue_specific=True, rnti_mask=0x1, counts=[0, 0, 0, 0, 3], sizes=[52, 0])
+    for m, copy in enumerate((2, 1, 0)):
+        case.send(0, 0, 16, m, 0, 0, span=(512 * copy, 512 * copy + 512), note="copy %d alone" % copy)
+    return case
+
+
+def case_fourth():
+    case = Case("fourth", seed=1111)
+    for c in range(2):
+        case.carrier(c, slot=21 + c, rnti=[0x2E5B + 0x0101 * c, 0x0000, 0x0000, 0x0000])
+        case.coreset(c, 0, n_rb=96, duration=2, base=0x2000 + 0x1000 * c, n_id=60 + c)
+        case.space(c, 0, coreset=0, ue_specific=True, rnti_mask=0x1, counts=[0, 0, 8, 0, 0], sizes=[140, 0])
+        for m in range(8):
+            case.send(c, 0, 4, m, 0, 0, snr=(7.0, 8.0), want="fourth", note="reported path was the fourth entry")
+    return case
+
+
+CASES = [case_basic, case_interleaved, case_workload, case_extremes, case_early_reject, case_rnti, case_overlap,
+         case_overflow, case_dense, case_dense_repetition, case_copies, case_fourth]
 
 
 # COMMANDS

@@ -1834,10 +1834,12 @@ module pdcch_decoder_tb;
       play_case("interleaved");
       play_case("overlap");
       play_case("dense");
+      play_case("fourth");
     end else if (test_name == "workload") begin
       test_workload;
     end else if (test_name == "extremes") begin
       play_case("extremes");
+      play_case("copies");
       play_case("overflow");
       test_hashing;
     end else if (test_name == "early_reject") begin

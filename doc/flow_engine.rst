@@ -159,13 +159,18 @@ M6 sharing and power grid
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The grid has M1 and M2 follow-pins, M5 straps (0.12 um, 5.4 um pitch) and M6 straps, with the supply
-pins on M6. The register files' supply pins are M4 bars, reached from the M5 straps. M6 straps are
+pins on M6. The register files' supply pins are M4 bars across their width. With the core straps alone,
+one M5 strap of each net crossed a path memory, and sign-off read 1.56% of static drop there (run S3,
+limit 0.5%). The register files now have a grid of their own: pairs of 0.216 um M5 straps every 1.08 um
+over each macro, connected to the M4 bars below and to the core M6 straps above. M6 straps are
 0.288 um wide, centred on tracks, in VDD and VSS pairs six tracks apart every 84 tracks (5.376 um). A
 strap blocks five tracks, so the pair takes ten tracks of 84.
 
 After the grid, every third M6 track (track index divisible by three) that is clear of a strap and of an
-M6 pin is blocked to engine routing over the whole outline. In the abstract these tracks are gaps in the
-M6 obstruction, so the top routes on them. Of the 56 engine tracks per strap pitch, the straps take six,
+M6 pin is blocked to engine routing over the whole outline, and the top routes on these tracks. The
+abstract blocks every other M6 track with a rectangle of the track's own width (see the top's flow
+notes, Engine views). A kept track next to a strap is too close to it for the wide-metal spacing of
+72 nm, so the top's router leaves it unused. Of the 56 engine tracks per strap pitch, the straps take six,
 which leaves 89% of the tracks that the top does not keep (the limit is 60%).
 
 Constraints

@@ -34,12 +34,27 @@ them from the placed engine (``VIEWS_SOURCE=3_place``). Each session also writes
 at the engine's flops from its ``clk`` pin (``polar_engine_<corner>.insertion``), which the top's register
 trees are padded to.
 
-The abstract blocks every occupied layer whole and then opens M6 again on the tracks that the engine flow
-reserved, with 48 nm of clearance either side of each track centre. With the pins under the whole-layer
-obstruction the router found no access point on any engine pin (DRT-0073). Removing the M4 obstruction
-over the M4 pins alone did not help, and removing the M5 obstruction did, so each pin is cut out of the
-obstruction on its own layer and, with 0.2 um of margin for the via, on the layer above
-(``flow/lib/abstract_pins.tcl``). A margin of 0.1 um still failed on the pins that stand alone.
+The abstract blocks M1 to M5 whole, with holes at the pins, and blocks M6 track by track:
+
+* Every engine track on M6 that the engine may use is a rectangle of the track's own width (32 nm).
+  The kept tracks and the tracks under the supply straps, which the abstract shows as pins, have none.
+  A single rectangle across several tracks, as in run T4, counts as wide metal, and the M6 spacing
+  table then asks 72 nm beside it where a top wire on a kept track has 32 nm. That gave 3,188 of the
+  markers after T4's second routing iteration, and no iteration removed them.
+* Each signal pin is cut out of its own layer and widened by 72 nm along the edge, so that a wire into
+  the pin keeps the wide-metal spacing to the obstruction around the hole. T4's holes had the pin's own
+  size and gave 801 M4 shorts with the engines and 701 between top nets at the windows.
+* The layer above each pin is opened by 0.2 um for a via. Without it the router finds no access point
+  on some M4 pins (DRT-0073); a margin of 0.1 um failed in an earlier pass on the pins that stand alone.
+* Every wire and via of the routed engine inside a hole is kept, clipped to the hole. A shape of a
+  port's own net becomes part of that pin, and any other shape is an obstruction. In the engine of run
+  S3, 566 M5 wires of the neighbouring pins' nets lay inside the holes above the M4 pins, which T4's
+  abstract left open to the top. An obstruction alone was not enough, because the holes of neighbouring
+  pins overlap and a pin's own wire then blocked every access point of some M4 pins.
+
+The shapes are read from the engine's routed database in the same session
+(``flow/lib/abstract_pins.tcl``). In the engine of E8 all 2,000 pieces belong to port nets, so the
+router reports that many pins have more than one polygon (DRT-6000); the engine connects them.
 
 Constraints
 -----------
@@ -75,8 +90,15 @@ Every other sink moves to the register root nearest in y, and the tree builder r
 nets and the gated nets behind them (``-clk_nets``), with LVT buffers. After the tree,
 ``flow/pdcch_decoder/post_cts.tcl`` measures the mean arrival at the top's flops and at the engines'
 flops (tap arrival plus the engine's own insertion), and puts RVT BUFx4 stages in front of the four
-register roots until the two agree within half a stage. The SDC is then read again, so the port budgets
-count from the padded arrival.
+register roots until the two agree within half a stage.
+
+Sign-off holds every register on a port path within 30 ps of its clock's mean at every corner. At
+global route of T4 the LLR valid register arrived 119 ps early at SS, and LLR data and request registers
+up to 44 ps early, because the tree builder put them on short branches near the north edge. After the
+padding, ``flow/lib/port_skew.tcl`` finds the registers that capture from an input or launch to an
+output (scan ports left out), measures them with the sign-off library's own latency procedure, and puts
+a BUFx2 in front of every group on one leaf net that is more than 12 ps early, one stage a round. The
+SDC is then read again, so the port budgets count from the padded arrival.
 
 The first tree (run T3, on the routed engine's views before its ECO) had these figures at SS:
 

@@ -5,40 +5,86 @@
 # tables), so a hole of the pin's own size, as in run T4, broke that rule at every wire into a pin.
 #
 # The block's own wires of other nets run inside such holes (in the routed engine, M5 wires of the
-# neighbouring pins' nets lay inside the M5 holes above 566 M4 pins). Every exact shape of the block that
-# meets a hole, as write_abstract_lef gives it with no bloat, is kept as an obstruction clipped to the
-# hole, except the pieces that lie on the hole's own pin.
+# neighbouring pins' nets lay inside the M5 holes above 566 M4 pins). Every wire and via that meets a
+# hole is kept, clipped to the hole: as a pin shape if its net is a port's, else as an obstruction.
 
-# Exact shapes {layer x0 y0 x1 y1} on the given layers within reach of the outline
-proc abstract_edge_shapes {exact_lef layers width height reach} {
-  set input [open $exact_lef]
-  set text [read $input]
-  close $input
+# Wire and via shapes {layer x0 y0 x1 y1 net} of the block's signal nets on the given layers within reach
+# of the outline, in microns
+proc abstract_edge_shapes {block layers reach} {
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set die [$block getDieArea]
+  set low_x [expr {[$die xMin] + $reach * $dbu}]
+  set low_y [expr {[$die yMin] + $reach * $dbu}]
+  set high_x [expr {[$die xMax] - $reach * $dbu}]
+  set high_y [expr {[$die yMax] - $reach * $dbu}]
   set shapes {}
-  set layer ""
-  foreach line [split [string range $text [string first "\n  OBS" $text] end] \n] {
-    if {[regexp {^\s+LAYER (\S+) ;} $line -> name]} {
-      set layer $name
-    } elseif {$layer in $layers && [regexp {RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $line -> x0 y0 x1 y1]} {
-      if {$x0 < $reach || $y0 < $reach || $x1 > $width - $reach || $y1 > $height - $reach} {
-        lappend shapes [list $layer $x0 $y0 $x1 $y1]
+  set iterator [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [$net getName]
+    set rects {}
+    $iterator begin $wire
+    while {[$iterator getNextPath $path]} {
+      while {[$iterator getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} {
+          lassign [$shape getViaXY] x y
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          foreach via_box [$via getBoxes] {
+            set layer [$via_box getTechLayer]
+            if {$layer ne "NULL"} {
+              lappend rects [list [$layer getName] [expr {$x + [$via_box xMin]}] [expr {$y + [$via_box yMin]}] \
+                [expr {$x + [$via_box xMax]}] [expr {$y + [$via_box yMax]}]]
+            }
+          }
+        } else {
+          lappend rects [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+      }
+    }
+    foreach rect $rects {
+      lassign $rect layer x0 y0 x1 y1
+      if {$layer ni $layers} {
+        continue
+      }
+      if {$x0 < $low_x || $y0 < $low_y || $x1 > $high_x || $y1 > $high_y} {
+        lappend shapes [list $layer [expr {$x0 / $dbu}] [expr {$y0 / $dbu}] [expr {$x1 / $dbu}] [expr {$y1 / $dbu}] $name]
       }
     }
   }
   return $shapes
 }
 
-proc abstract_cut_pins {text width height side above shapes} {
+# Net of each signal port, by port name
+proc abstract_port_nets {block} {
+  set nets {}
+  foreach port [$block getBTerms] {
+    dict set nets [$port getName] [[$port getNet] getName]
+  }
+  return $nets
+}
+
+proc abstract_cut_pins {text width height side above shapes port_nets} {
   set layer_above {M2 M3 M3 M4 M4 M5 M5 M6 M6 M7}
 
   # HOLES
-  # Each hole is {x0 y0 x1 y1 pin_x0 pin_y0 pin_x1 pin_y1}
+  # Each hole is {x0 y0 x1 y1 net}
   set holes {}
   set supply 0
   set layer ""
+  set pin_net ""
   foreach line [split [string range $text 0 [string first "\n  OBS" $text]] \n] {
-    if {[regexp {^  PIN } $line]} {
+    if {[regexp {^  PIN (\S+)} $line -> pin_name]} {
       set supply 0
+      set pin_net [expr {[dict exists $port_nets $pin_name] ? [dict get $port_nets $pin_name] : $pin_name}]
     } elseif {[regexp {^    USE (POWER|GROUND) ;} $line]} {
       set supply 1
     } elseif {[regexp {LAYER (\S+) ;} $line -> name]} {
@@ -54,16 +100,21 @@ proc abstract_cut_pins {text width height side above shapes} {
       } else {
         error "pin rectangle $px0 $py0 $px1 $py1 on $layer does not touch the outline"
       }
-      dict lappend holes $layer [list $x0 $y0 $x1 $y1 $px0 $py0 $px1 $py1]
+      dict lappend holes $layer [list $x0 $y0 $x1 $y1 $pin_net]
       if {$above > 0.0 && [dict exists $layer_above $layer]} {
         dict lappend holes [dict get $layer_above $layer] [list [expr {max(0.0, $x0 - $above)}] \
           [expr {max(0.0, $y0 - $above)}] [expr {min($width, $x1 + $above)}] \
-          [expr {min($height, $y1 + $above)}] $px0 $py0 $px1 $py1]
+          [expr {min($height, $y1 + $above)}] $pin_net]
       }
     }
   }
 
   set kept 0
+  set pin_pieces {}
+  set net_ports {}
+  dict for {port net} $port_nets {
+    dict set net_ports $net $port
+  }
   dict for {layer boxes} $holes {
     set whole [format "     RECT  0 0 %g %g ;\n" $width $height]
     set marker "\n    LAYER $layer ;\n$whole"
@@ -103,34 +154,43 @@ proc abstract_cut_pins {text width height side above shapes} {
     }
 
     # BLOCK SHAPES INSIDE THE HOLES
-    # A piece within 30 nm of the hole's pin is the pin's own wire or via
-    set tolerance 0.03
+    # A shape of a port's own net becomes part of that pin, so the top can reach the pin through it and
+    # every other net keeps its spacing to it. Any other shape is an obstruction.
     foreach shape $shapes {
-      lassign $shape shape_layer sx0 sy0 sx1 sy1
+      lassign $shape shape_layer sx0 sy0 sx1 sy1 shape_net
       if {$shape_layer ne $layer} {
         continue
       }
       foreach box $boxes {
-        lassign $box x0 y0 x1 y1 px0 py0 px1 py1
+        lassign $box x0 y0 x1 y1
         if {$sx1 <= $x0 || $sx0 >= $x1 || $sy1 <= $y0 || $sy0 >= $y1} {
           continue
         }
-        set cx0 [expr {max($sx0, $x0)}]
-        set cy0 [expr {max($sy0, $y0)}]
-        set cx1 [expr {min($sx1, $x1)}]
-        set cy1 [expr {min($sy1, $y1)}]
-        if {$cx0 >= $px0 - $tolerance && $cy0 >= $py0 - $tolerance && $cx1 <= $px1 + $tolerance && \
-            $cy1 <= $py1 + $tolerance} {
-          continue
+        set piece [format "RECT  %.3f %.3f %.3f %.3f ;" [expr {max($sx0, $x0)}] [expr {max($sy0, $y0)}] \
+          [expr {min($sx1, $x1)}] [expr {min($sy1, $y1)}]]
+        if {[dict exists $net_ports $shape_net]} {
+          dict lappend pin_pieces [dict get $net_ports $shape_net] "      LAYER $layer ;\n        $piece"
+        } else {
+          lappend rects "     $piece"
+          incr kept
         }
-        lappend rects [format "     RECT  %.3f %.3f %.3f %.3f ;" $cx0 $cy0 $cx1 $cy1]
-        incr kept
       }
     }
 
     set replacement "\n    LAYER $layer ;\n[join $rects \n]\n"
     set text [string replace $text $start [expr {$start + [string length $marker] - 1}] $replacement]
   }
-  utl::info FLW 945 "abstract: $kept block shapes kept inside the pin holes"
+  set added 0
+  dict for {port pieces} $pin_pieces {
+    set pieces [lsort -unique $pieces]
+    set marker "\n    END\n  END $port\n"
+    set start [string first $marker $text]
+    if {$start < 0} {
+      error "no PORT end for pin $port in the abstract"
+    }
+    set text [string replace $text $start $start "\n[join $pieces \n]\n"]
+    incr added [llength $pieces]
+  }
+  utl::info FLW 945 "abstract: $kept block shapes kept inside the pin holes as obstructions, $added as pin shapes"
   return $text
 }

@@ -140,11 +140,8 @@ if {$tag eq "SS"} {
   # Pins are opened by 72 nm along the edge, the wide-metal space, and by 0.2 um on the layer above. With
   # no layer above open, the router found no access point on some M4 pins (DRT-0073).
   source [file join $::env(PROJECT_ROOT) flow lib abstract_pins.tcl]
-  set exact $views_dir/polar_engine.exact.lef
-  write_abstract_lef -bloat_factor 0 $exact
-  set shapes [abstract_edge_shapes $exact {M4 M5} $width $height 1.0]
-  file delete $exact
-  set text [abstract_cut_pins $text $width $height 0.072 0.2 $shapes]
+  set shapes [abstract_edge_shapes $block {M4 M5} 1.0]
+  set text [abstract_cut_pins $text $width $height 0.072 0.2 $shapes [abstract_port_nets $block]]
 
   set output [open $views_dir/polar_engine.lef w]
   puts -nonewline $output $text

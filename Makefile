@@ -172,10 +172,11 @@ handoff: pdcch_decoder-final
 # The last violations of the routed engine are repaired on its database: port buffers, slew, setup and
 # hold, then the touched nets are routed again. The result is the flow variant eco, which sign-off and
 # the top read.
-$(ENGINE_ECO_RESULTS)/6_final.odb $(ENGINE_ECO_RESULTS)/6_final.gds &: $(ENGINE_RESULTS)/6_final.odb flow/lib/eco.tcl
+$(ENGINE_ECO_RESULTS)/6_final.odb $(ENGINE_ECO_RESULTS)/6_final.gds &: $(ENGINE_RESULTS)/6_final.odb flow/lib/eco.tcl \
+                                                      flow/polar_engine/eco_clear.txt
 	$(ENGINE) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  ECO_SOURCE_DIR=$(CURDIR)/$(ENGINE_RESULTS) ECO_SDC=$(CURDIR)/$(ENGINE_RESULTS)/6_final.sdc \
-	  ECO_STEPS="ports design setup hold"
+	  ECO_STEPS="ports design setup hold" ECO_CLEAR_FILE=$(CURDIR)/flow/polar_engine/eco_clear.txt
 	$(ENGINE) FLOW_VARIANT=eco do-6_report do-gds
 
 polar_engine-eco: $(ENGINE_ECO_RESULTS)/6_final.odb

@@ -91,20 +91,23 @@ proc abstract_cut_pins {text width height side above shapes port_nets} {
       set layer $name
     } elseif {!$supply && [regexp {RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $line -> px0 py0 px1 py1]} {
       lassign [list $px0 $py0 $px1 $py1] x0 y0 x1 y1
+      # The hole above keeps the pin's own depth, so that every via access point lies in the pin's
+      # routing cell; one reaching deeper put access points of the R180 engines' pins in the next cell,
+      # which the top's global router could enter on M6 only (overflow in a trial of run T5)
       if {$x1 >= $width - 1e-6 || $x0 <= 1e-6} {
         set y0 [expr {max(0.0, $y0 - $side)}]
         set y1 [expr {min($height, $y1 + $side)}]
+        set above_box [list $x0 [expr {max(0.0, $y0 - $above)}] $x1 [expr {min($height, $y1 + $above)}]]
       } elseif {$y1 >= $height - 1e-6 || $y0 <= 1e-6} {
         set x0 [expr {max(0.0, $x0 - $side)}]
         set x1 [expr {min($width, $x1 + $side)}]
+        set above_box [list [expr {max(0.0, $x0 - $above)}] $y0 [expr {min($width, $x1 + $above)}] $y1]
       } else {
         error "pin rectangle $px0 $py0 $px1 $py1 on $layer does not touch the outline"
       }
       dict lappend holes $layer [list $x0 $y0 $x1 $y1 $pin_net]
       if {$above > 0.0 && [dict exists $layer_above $layer]} {
-        dict lappend holes [dict get $layer_above $layer] [list [expr {max(0.0, $x0 - $above)}] \
-          [expr {max(0.0, $y0 - $above)}] [expr {min($width, $x1 + $above)}] \
-          [expr {min($height, $y1 + $above)}] $pin_net]
+        dict lappend holes [dict get $layer_above $layer] [concat $above_box [list $pin_net]]
       }
     }
   }

@@ -133,6 +133,42 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# The router can stop with DRT-1231 on a pin of a cell that no edit touched, once its neighbours' wires
+# are fixed around it, and a second detailed_route in the same session does not recover (engine run E8:
+# 313 markers left). The cells it named are listed in ECO_CLEAR_FILE, and every net within 2 um of them
+# is routed again as well.
+if {[env_var_exists_and_non_empty ECO_CLEAR_FILE]} {
+  set input [open $::env(ECO_CLEAR_FILE)]
+  set clear_names {}
+  foreach line [split [read $input] \n] {
+    set line [string trim $line]
+    if {$line ne "" && ![string match #* $line]} {
+      lappend clear_names $line
+    }
+  }
+  close $input
+  set reach [expr {[$block getDbUnitsPerMicron] * 2}]
+  foreach name $clear_names {
+    set blocked [$block findInst $name]
+    if {$blocked eq "NULL"} {
+      utl::error FLW 985 "ECO clear list names $name, which is not in the database"
+    }
+    set area [$blocked getBBox]
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      if {[[$inst getMaster] isBlock] || [$box xMax] < [$area xMin] - $reach || [$box xMin] > [$area xMax] + $reach || \
+          [$box yMax] < [$area yMin] - $reach || [$box yMin] > [$area yMax] + $reach} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+          dict set touched [[$iterm getNet] getName] 1
+        }
+      }
+    }
+  }
+}
+
 set rerouted 0
 foreach net [$block getNets] {
   set name [$net getName]
@@ -150,60 +186,13 @@ foreach net [$block getNets] {
 utl::info FLW 981 "$rerouted nets to route again"
 global_route -end_incremental
 
-# With nothing to route, the database stays as routed. The router can stop with DRT-1231 on a pin of a
-# cell that the ECO did not touch, once its neighbours' wires are fixed around it (engine run E8). The
-# wires of every net within 2 um of that cell are then removed as well, and routing starts again.
+# With nothing to route, the database stays as routed
 if {$rerouted > 0} {
   set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -droute_end_iter 64 -verbose 1]
   if {[env_var_exists_and_non_empty OR_SEED]} {
     lappend route_args -or_seed $::env(OR_SEED)
   }
-  set log_stem [expr {[info exists ::env(RUN_LOG_NAME_STEM)] ? $::env(RUN_LOG_NAME_STEM) : "6_0_eco"}]
-  set log_file [file join $::env(LOG_DIR) $log_stem.log]
-  for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route {*}$route_args} message]} {
-      break
-    }
-    if {$attempt >= 4 || ![string match *DRT-1231* $message]} {
-      error $message
-    }
-    set input [open $log_file]
-    set text [read $input]
-    close $input
-    if {![regexp {.*DRT-1231\] Pin (\S+)/\S+ does not have access point} $text -> blocked_name]} {
-      error "DRT-1231 without a pin name in $log_file"
-    }
-    set blocked [$block findInst $blocked_name]
-    if {$blocked eq "NULL"} {
-      set blocked [$block findInst [string map {\\ {}} $blocked_name]]
-    }
-    if {$blocked eq "NULL"} {
-      error "DRT-1231 names $blocked_name, which is not in the database"
-    }
-    set area [$blocked getBBox]
-    set reach [expr {[$block getDbUnitsPerMicron] * 2}]
-    global_route -start_incremental
-    set cleared 0
-    foreach inst [$block getInsts] {
-      set box [$inst getBBox]
-      if {[[$inst getMaster] isBlock] || [$box xMax] < [$area xMin] - $reach || [$box xMin] > [$area xMax] + $reach || \
-          [$box yMax] < [$area yMin] - $reach || [$box yMin] > [$area yMax] + $reach} {
-        continue
-      }
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-          continue
-        }
-        if {[$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-          incr cleared
-        }
-      }
-    }
-    global_route -end_incremental
-    utl::info FLW 984 "DRT-1231 at $blocked_name: $cleared more nets to route again, attempt [expr {$attempt + 1}]"
-  }
+  detailed_route {*}$route_args
 }
 
 filler_placement $::env(FILL_CELLS)

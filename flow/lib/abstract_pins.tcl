@@ -172,6 +172,11 @@ proc abstract_cut_pins {text width height side above shapes port_nets} {
         set piece [format "RECT  %.3f %.3f %.3f %.3f ;" [expr {max($sx0, $x0)}] [expr {max($sy0, $y0)}] \
           [expr {min($sx1, $x1)}] [expr {min($sy1, $y1)}]]
         if {[dict exists $net_ports $shape_net]} {
+          # Slivers under 20 nm, cut off at a hole's edge, stop the antenna checker (vector index abort
+          # in ant::findNodesWithIntersection during the top's repair_antennas), so they are left out
+          if {min($sx1, $x1) - max($sx0, $x0) < 0.02 || min($sy1, $y1) - max($sy0, $y0) < 0.02} {
+            continue
+          }
           dict lappend pin_pieces [dict get $net_ports $shape_net] "      LAYER $layer ;\n        $piece"
         } else {
           lappend rects "     $piece"

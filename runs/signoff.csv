@@ -1,15 +1,15 @@
 name,figure,value
 polar_engine,bench_decode_cycles,1624
 polar_engine,bench_slot_cycles,14491
-polar_engine,cell_area_um2,7385.44
+polar_engine,cell_area_um2,7383.73
 polar_engine,core_area_um2,16080.6
 polar_engine,die_area_um2,16664.4
 polar_engine,excepted_endpoints,0
 polar_engine,exceptions,2
-polar_engine,hold_slack_ns,0.009801
+polar_engine,hold_slack_ns,0.008766
 polar_engine,period_ns,1.01725
-polar_engine,power_mw,48.5264
-polar_engine,setup_slack_ns,0.023759
+polar_engine,power_mw,48.3929
+polar_engine,setup_slack_ns,0.026292
 polar_engine,synth_cells,55359
 polar_engine,timed_endpoints,32604
-polar_engine,wire_length_um,312712
+polar_engine,wire_length_um,313269

@@ -216,8 +216,13 @@ that meets logic directly, ``repair_design``, setup and hold repair, then the ne
 moved or were resized, and the nets of every cell within 1 um of a changed cell, lose their wires and
 are routed again (``global_route -start_incremental`` and ``-end_incremental``, then
 ``detailed_route``). The result is the flow variant ``eco``, from which the final report, the GDS and the
-views are written (``make polar_engine-eco``). On S1 the ECO's detailed routing stopped with DRT-1231 on a
-flop's SE pin that no edit had touched, also with the neighbour nets rerouted.
+views are written (``make polar_engine-eco``).
+
+The ECO's detailed routing can stop with DRT-1231 on a pin that no edit touched (a flop's SE pin on S1,
+``u_chain_stage.entries[5][1]/SI`` on E8). A second ``detailed_route`` in the same session did not
+recover (313 markers left on E8), so the cells that DRT-1231 names are listed in
+``flow/polar_engine/eco_clear.txt``, and every net within 2 um of them is routed again from the start.
+On E8 the ECO then ended with no violation. A new engine netlist can need another entry.
 
 Top floorplan
 -------------
@@ -243,4 +248,6 @@ Open points
 -----------
 
 * ``make polar_engine-check`` fails once utilization leaves 53% +- 3.
-* The ECO stage stops at DRT-1231 on an untouched pin of the first routed engine (see above).
+* The ECO stage needs a clear list against DRT-1231 (see above), kept by hand.
+* Static IR drop is 0.77% (S4, limit 0.5%), at the row pieces beside each macro's halo, which start
+  east of the nearest core M5 strap. The grid needs a strap pair at each macro's east edge.

@@ -179,6 +179,27 @@ clock tree. A dash means the stage did not produce the figure.
      - 0
      - 6,559 after iteration 2
      - taps 327.0 ps, spread 0.3 ps, top flops 545.5 ps, engine flops 537.3 ps
+   * - E8
+     - polar_engine
+     - routed with the register-file grid, ECO
+     - 1eaa863 (grid 1f3023c)
+     - +18.4 at global route, +26.3 after ECO
+     - 0
+     - +8.8 after ECO (3 misses of -2.2 before it)
+     - 0
+     - 0 (ECO: 0, with the cleared cell of eco_clear.txt)
+     - 55,359 cells synthesized, 7,384 um2 of cells
+   * - S4
+     - polar_engine
+     - whole sign-off, recorded
+     - eeeb652
+     - +26.3
+     - 0
+     - +8.8
+     - \-
+     - 0 judged
+     - SIGNOFF OPEN: 26 passed; IR drop 0.77% VDD, 0.67% VSS open; 48.4 mW; mutants 27 of 30, 18 of 20
 
 Records: ``engine_first_synthesis.rst`` (E1 to E5), ``top_first_placement.rst`` (T1, T2), ``mutants_first.rst`` (M1),
-``mutants_second.rst`` (M2), ``engine_first_route.rst`` (E6, S1), ``top_first_route.rst`` (T3, T4).
+``mutants_second.rst`` (M2), ``engine_first_route.rst`` (E6, S1), ``top_first_route.rst`` (T3, T4),
+``second_pass.rst`` (E8, S4, T5).

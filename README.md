@@ -8,7 +8,7 @@ RNTI masking). Detected DCIs leave on a 64-bit valid/ready port. Firmware progra
 AXI4-Lite at half the core clock. The top is `pdcch_decoder`; the engine partition is `polar_engine`,
 placed eight times, with one 128x64 channel buffer and four 64x64 path memories each (40 SRAM macros).
 
-![Routed engine, run E7 after its ECO](runs/polar_engine_route.png)
+![Routed engine, run E8 after its ECO](runs/polar_engine_route.png)
 
 The design is **not signed off**. The engine is routed to GDS and passes every sign-off check but its
 static IR drop and its mutant bar (run S3, SIGNOFF OPEN). The top is placed, its H-tree and clock trees
@@ -20,19 +20,19 @@ pass (run T4), so it has no GDS and no sign-off run yet. Every open item is list
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock, engine | 983.04 MHz (1017.25 ps) | setup +23.8 ps, hold +9.8 ps at sign-off, both modes, SS and FF | S3, c0b8098 |
-| core clock, top | 983.04 MHz | -24.8 ps setup after global-route repair (`dci_ready` to `u_dci_collector.sent_count`); not routed | T4, c0b8098 |
+| core clock, engine | 983.04 MHz (1017.25 ps) | setup +26.3 ps, hold +8.8 ps at sign-off, both modes, SS and FF | S4, eeeb652 |
+| core clock, top | 983.04 MHz | setup +4.2 ps, hold +10.1 ps (AXI hold left to sign-off) after global-route repair | T5, 834c11d |
 | decode cycles, N = 512, K = 164 | at most 1,800 | 1,624 | testbench workload run, b79fa31 |
 | slot cycles, 80 decodings | at most 18,500 | 14,491 (17,822 with every return at 40 cycles) | testbench workload run, b79fa31 |
-| engine cells | 42,000 (planned 21,000) | 55,359 synthesized | S3 |
+| engine cells | 42,000 (planned 21,000) | 55,359 synthesized | S4 |
 | top cells, own logic | 30,000 (planned 15,000) | 30,307 placed | T3 |
 | clock insertion to engine flops | at most 595 ps | 537 ps at SS (taps 324.6 ps, engine 211 ps), placement parasitics | T4 |
 | tap spread | at most 15 ps | 0.3 ps at SS, placement parasitics | T4 |
-| static IR drop | engine 0.5%, top 2.5% | engine 1.56% (miss); top not measured | S3 |
-| engine power | | 48.5 mW at SS | S3 |
+| static IR drop | engine 0.5%, top 2.5% | engine 0.77% VDD, 0.67% VSS (miss; 1.56% in S3); top not measured | S4 |
+| engine power | | 48.4 mW at SS | S4 |
 | SLVT share, hold buffers | 32% of cells, 8% of cell area | engine 13.2% and 1.26%; top not routed | E7 |
-| mutants | 85% and 70% | top 27 of 30 and 17 of 20; engine 25 of 30 with all twelve runs (miss by one) | M2, S3 |
-| coverage, lines and branches | 90% | met at both levels | S3 and a top coverage run, c0b8098 |
+| mutants | 85% and 70% | top 27 of 30 and 17 of 20; engine 27 of 30 and 18 of 20 | M2, S4 |
+| coverage, lines and branches | 90% | met at both levels | S4 and a top coverage run, c0b8098 |
 | LLR return latency | at most 8 cycles | 8 at N = 128 and 512, every engine | `make check-llr_latency`, b79fa31 |
 
 Runs are listed in [runs/runs.rst](runs/runs.rst), each with its record.

@@ -128,19 +128,18 @@ at the engines' flops, so the trunk was changed to SLVT with shorter stages.
 Routing
 -------
 
-Global routing of T4 had no overflow, with M3 the busiest layer at 21%. Detailed routing stood at 7,340
-violations after two iterations of 17 and 21 minutes on 8 threads (17,431 after the first) and 6,559
-after the third, far slower
-than the denser engine, and had not converged when the pass ended. The cause has not been read from the
-router's markers yet; the suspects are the pin windows in the engine abstract and the 517 M6 obstruction
-strips of each engine.
+Detailed routing of T4 did not converge (17,431, 7,340 and 6,559 markers after three iterations). Its
+markers after two iterations pointed at the engine abstract: 3,188 M6 spacing markers against the M6
+strips and about 1,500 M4 shorts at the pin windows. With the abstract described under Engine views,
+global routing of T5 had no overflow (M3 at 21%, M6 at 0.7%) and setup slack +4.2 ps, and detailed
+routing went from 12,597 markers after the first iteration to 2,054, 1,453 and 136, at 16 to 24 minutes
+an iteration for the first three on 8 threads and 21 GB.
 
 Open points
 -----------
 
-* Detailed routing of the top, and everything after it: GDS, hand-off views, sign-off, flat timing.
-
-* The top's own cell count is above the plan's 30,000 after placement (30,307 in T3); sign-off's size
+* The top's sign-off run, hand-off views, flat timing and clock insertion on the routed top (T5).
+* The top's own cell count is above the plan's 30,000 after placement (30,392 in T5); sign-off's size
   limit is 45,000.
 * Trunk wires are not yet held to M7 and M6 by the router.
 * The tap arrival is 75 ps above the plan's 250 ps, which the engine's 213 ps keeps within the 595 ps

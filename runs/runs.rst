@@ -199,6 +199,16 @@ clock tree. A dash means the stage did not produce the figure.
      - \-
      - 0 judged
      - SIGNOFF OPEN: 26 passed; IR drop 0.77% VDD, 0.67% VSS open; 48.4 mW; mutants 27 of 30, 18 of 20
+   * - T5
+     - pdcch_decoder
+     - detailed routing, 8 markers left at this pass's end
+     - 834c11d
+     - +4.2 at global route
+     - 0
+     - +10.1 (AXI hold left to sign-off)
+     - 0
+     - 12,597, 2,054, 1,453, 136, 69, 20, 8
+     - taps 328.0 ps, spread 0.3 ps; port registers -12.0 to +18.7 ps of the mean (placement parasitics)
 
 Records: ``engine_first_synthesis.rst`` (E1 to E5), ``top_first_placement.rst`` (T1, T2), ``mutants_first.rst`` (M1),
 ``mutants_second.rst`` (M2), ``engine_first_route.rst`` (E6, S1), ``top_first_route.rst`` (T3, T4),

@@ -91,3 +91,45 @@ a scratch session. The failures seen on the way, each fixed before the run:
 * Holes above reaching 0.2 um into the engine put access points of the R180 engines into the next
   routing cell, and global routing overflowed on M6 (3,653).
 * Pin pieces under 20 nm aborted ``repair_antennas`` and ``check_antennas``.
+
+The top was run again from floorplan on E8's views with this abstract, the DCI collector change of
+fdfdf04 and the port-skew buffers (75 buffers; port registers from -121.2 ps to within -12.0 and
++18.7 ps of the mean at SS, placement parasitics). Global routing had no overflow and setup +4.2 ps,
+where T4 had -24.8 ps on the ``dci_ready`` paths. Detailed routing, 8 threads and 21 GB:
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - T4
+     - 17,431
+     - 7,340
+     - 6,559
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - T5
+     - 12,597
+     - 2,054
+     - 1,453
+     - 136
+     - 69
+     - 20
+     - 20
+     - 8
+
+The first three iterations took 16 to 24 minutes each and the later ones a few minutes. The eight
+markers left after iteration 7 are M4 and M5 spacing at pins of the R180 engines (x = 185.09 to
+185.29 um), between the engine's pin shapes and top wires of neighbouring pins. Routing was still
+running when this pass ended, so the top has no GDS, sign-off run, hand-off views, flat timing or
+clock-insertion figure yet.

@@ -11,9 +11,9 @@ placed eight times, with one 128x64 channel buffer and four 64x64 path memories 
 ![Routed engine, run E8 after its ECO](runs/polar_engine_route.png)
 
 The design is **not signed off**. The engine is routed to GDS and passes every sign-off check but its
-static IR drop and its mutant bar (run S3, SIGNOFF OPEN). The top is placed, its H-tree and clock trees
-are built and it is globally routed with no overflow, but its detailed routing did not converge in this
-pass (run T4), so it has no GDS and no sign-off run yet. Every open item is listed under Status and in
+static IR drop, 0.77% against 0.5% (run S4, SIGNOFF OPEN). The top meets timing at global route (T5)
+with a rewritten engine abstract, and its detailed routing had come down to 8 markers when this pass
+ended, so it has no GDS and no sign-off run yet. Every open item is listed under Status and in
 `signoff/pending`.
 
 ## Targets and results
@@ -25,9 +25,9 @@ pass (run T4), so it has no GDS and no sign-off run yet. Every open item is list
 | decode cycles, N = 512, K = 164 | at most 1,800 | 1,624 | testbench workload run, b79fa31 |
 | slot cycles, 80 decodings | at most 18,500 | 14,491 (17,822 with every return at 40 cycles) | testbench workload run, b79fa31 |
 | engine cells | 42,000 (planned 21,000) | 55,359 synthesized | S4 |
-| top cells, own logic | 30,000 (planned 15,000) | 30,307 placed | T3 |
-| clock insertion to engine flops | at most 595 ps | 537 ps at SS (taps 324.6 ps, engine 211 ps), placement parasitics | T4 |
-| tap spread | at most 15 ps | 0.3 ps at SS, placement parasitics | T4 |
+| top cells, own logic | 30,000 (planned 15,000) | 30,392 placed | T5 |
+| clock insertion to engine flops | at most 595 ps | 546 ps at SS (taps 328.0 ps, engine 217.8 ps), placement parasitics | T5 |
+| tap spread | at most 15 ps | 0.3 ps at SS, placement parasitics | T5 |
 | static IR drop | engine 0.5%, top 2.5% | engine 0.77% VDD, 0.67% VSS (miss; 1.56% in S3); top not measured | S4 |
 | engine power | | 48.4 mW at SS | S4 |
 | SLVT share, hold buffers | 32% of cells, 8% of cell area | engine 13.2% and 1.26%; top not routed | E7 |
@@ -42,26 +42,25 @@ Runs are listed in [runs/runs.rst](runs/runs.rst), each with its record.
 Closed: the specification (`doc/interface.rst`, `doc/plan.rst`), the design review table
 (`doc/design_review.rst`), the bit-accurate reference model (`model/`) and its generated cases, the RTL
 of both levels, frozen at b79fa31 (see the plan's section on the RTL freeze; later RTL changes name their
-reason), the self-checking testbench with all twelve runs passing, constraints for both modes at both
+reason: fdfdf04 restructures the DCI collector's beat choice and counters after T4's timing report), the self-checking testbench with all twelve runs passing (engine mutants 27 of 30 since cases `copies` and `fourth`), constraints for both modes at both
 levels, and the engine from RTL to GDS with its ECO stage.
 
 Open, each with its reason:
 
-- Engine static IR drop, 1.56% against 0.5%: the path memories' M4 supply bars are reached from the M5
-  straps only. The grid needs straps over the macro rows, which changes the floorplan stage.
-- Engine mutants, 24 of 30 with the workload run alone; the engine bench now plays every run.
+- Engine static IR drop, 0.77% on VDD and 0.67% on VSS against 0.5% (S4). The register files now have
+  their own grid (path memories at 0.28%); the worst drop is at row pieces beside each macro's halo,
+  which start east of the nearest M5 strap. The grid needs a strap pair at each macro's east edge.
 - The register files' clock pins arrive 7 to 25 ps ahead of the engine's flops, short of the plan's
   40 ps.
-- Top detailed routing: 17,431, 7,340 and 6,559 violations after three iterations (T4), far from converging,
-  with the engine abstract's pin windows and M6 strips as the suspects. The top's GDS, hand-off views,
-  sign-off run, flat timing and clock insertion check wait for it.
-- Top setup misses on the `dci_ready` path by 24.8 ps after global routing (deep logic behind a 55%
-  input budget, and port registers clocked up to 53 ps apart).
+- Top detailed routing (T5) stood at 8 markers at pins of the R180 engines when this pass ended. The
+  top's GDS, hand-off views, sign-off run, flat timing and clock insertion check wait for it.
 - AXI hold is left to sign-off's single-corner analysis, because the flow's two-corner session gives the
   AXI clock the slow latency at the fast corner; it is not measured yet.
+- The engine's ECO needs a hand-kept list of cells around which nets are routed again, against
+  DRT-1231 (`flow/polar_engine/eco_clear.txt`).
 - The engine is 2.6 times its planned size. `LIST_SIZE` = 4 is kept because the requirements fix the
   macro count at 40; the count at other list sizes is in the runs table.
-- The top's own cell count (30,307) is above the plan's 30,000 and within sign-off's 45,000.
+- The top's own cell count (30,392 in T5) is above the plan's 30,000 and within sign-off's 45,000.
 
 ## Building and testing
 

@@ -130,6 +130,6 @@ where T4 had -24.8 ps on the ``dci_ready`` paths. Detailed routing, 8 threads an
 
 The first three iterations took 16 to 24 minutes each and the later ones a few minutes. The eight
 markers left after iteration 7 are M4 and M5 spacing at pins of the R180 engines (x = 185.09 to
-185.29 um), between the engine's pin shapes and top wires of neighbouring pins. Routing was still
-running when this pass ended, so the top has no GDS, sign-off run, hand-off views, flat timing or
+185.29 um), between the engine's pin shapes and top wires of neighbouring pins. Routing stayed between 8 and 16
+markers and ended after its 64th iteration with 12, so the routed database is not clean and the top has no GDS, sign-off run, hand-off views, flat timing or
 clock-insertion figure yet.

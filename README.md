@@ -12,8 +12,8 @@ placed eight times, with one 128x64 channel buffer and four 64x64 path memories 
 
 The design is **not signed off**. The engine is routed to GDS and passes every sign-off check but its
 static IR drop, 0.77% against 0.5% (run S4, SIGNOFF OPEN). The top meets timing at global route (T5)
-with a rewritten engine abstract, and its detailed routing had come down to 8 markers when this pass
-ended, so it has no GDS and no sign-off run yet. Every open item is listed under Status and in
+with a rewritten engine abstract, and its detailed routing ended with 12 markers at pins of the R180
+engines after 64 iterations, so it has no GDS and no sign-off run yet. Every open item is listed under Status and in
 `signoff/pending`.
 
 ## Targets and results
@@ -52,7 +52,7 @@ Open, each with its reason:
   which start east of the nearest M5 strap. The grid needs a strap pair at each macro's east edge.
 - The register files' clock pins arrive 7 to 25 ps ahead of the engine's flops, short of the plan's
   40 ps.
-- Top detailed routing (T5) stood at 8 markers at pins of the R180 engines when this pass ended. The
+- Top detailed routing (T5) ended with 12 markers at pins of the R180 engines after 64 iterations. The
   top's GDS, hand-off views, sign-off run, flat timing and clock insertion check wait for it.
 - AXI hold is left to sign-off's single-corner analysis, because the flow's two-corner session gives the
   AXI clock the slow latency at the fast corner; it is not measured yet.

@@ -195,7 +195,8 @@ polar_engine-eco: $(ENGINE_ECO_RESULTS)/6_final.odb
 TOP_ECO_VARIANT ?= eco
 TOP_ECO_RESULTS = build/pdcch_decoder/results/asap7/pdcch_decoder/$(TOP_ECO_VARIANT)
 TOP_ECO = $(TOP) FLOW_VARIANT=$(TOP_ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl ECO_SOURCE_DIR=$(CURDIR)/$(TOP_RESULTS) \
-          ECO_SDC=$(CURDIR)/constraints/pdcch_decoder.sdc ECO_MAX_TRANSITION=300
+          ECO_SDC=$(CURDIR)/constraints/pdcch_decoder.sdc ECO_MAX_TRANSITION=300 ECO_LOCK=1 \
+          SETUP_SLACK_MARGIN=15
 
 $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.gds &: $(TOP_RESULTS)/6_final.odb flow/lib/eco.tcl
 	$(TOP_ECO) RUN_LOG_NAME_STEM=6_0_eco_1 CORNERS=slow ECO_MODE=func ECO_STEPS="ports design setup hold" \

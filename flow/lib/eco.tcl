@@ -103,7 +103,24 @@ if {"setup" in $::env(ECO_STEPS)} {
 if {"hold" in $::env(ECO_STEPS)} {
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 }
+# With ECO_LOCK = 1, cells that no edit made or resized are locked while the new ones are legalized, so
+# that only new and resized cells move (their neighbours' pins and wires stay as routed)
+set locked {}
+if {[env_var_exists_and_non_empty ECO_LOCK] && $::env(ECO_LOCK)} {
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before_insts $name] && \
+        [lindex [dict get $before_insts $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  utl::info FLW 979 "[llength $locked] unchanged cells locked for legalization"
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement
 
 # GRID

@@ -207,7 +207,7 @@ $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.gds &: $(TOP_RESULTS)/
 	  ECO_SOURCE_DB=$(CURDIR)/$(TOP_ECO_RESULTS)/6_0_eco_2.odb ECO_ROUTE=0 ECO_OUTPUT=6_0_eco_3
 	$(TOP_ECO) RUN_LOG_NAME_STEM=6_0_eco_4 CORNERS=fast ECO_MODE=scan_shift ECO_STEPS="hold" ECO_FREE_PORTS=scan_en \
 	  ECO_SOURCE_DB=$(CURDIR)/$(TOP_ECO_RESULTS)/6_0_eco_3.odb \
-	  ECO_TOUCHED_IN="$(foreach n,1 2 3,$(CURDIR)/$(TOP_ECO_RESULTS)/6_0_eco_$(n).touched)"
+	  ECO_TOUCHED_IN="$(foreach n,1 2 3,$(CURDIR)/$(TOP_ECO_RESULTS)/6_0_eco_$(n).touched)" ECO_REROUTE_ALL=1
 	$(TOP) FLOW_VARIANT=$(TOP_ECO_VARIANT) do-6_report do-gds
 
 pdcch_decoder-eco: $(TOP_ECO_RESULTS)/6_final.odb

@@ -167,7 +167,15 @@ corner and one mode, against sign-off's own constraints (``make pdcch_decoder-ec
    the cells within 1 um of a changed cell, is routed again, and nets that share an instance's name
    are renamed.
 
-The rounds that do not route hand the next one their database and their list of nets to route again.
+In each round the cells that no edit made or resized are locked while the new ones are legalized
+(``ECO_LOCK``), so that only new and resized cells move; the top's rounds repair setup to a margin of
+15 ps (the flow's own is 5), because the router's first iteration routes every net of the die again,
+not only the listed ones (run T6 ECO: 13,580 markers after it, against 12,491 in T6's own first
+iteration), so the final wires are not the base's. The last round takes every signal net's wires away
+and keeps the guides (``ECO_REROUTE_ALL``): routed with the other nets' wires kept (T7's first try), the
+router stopped in its third iteration with DRT-1231, a scan flop's SE pin without an access point, on
+the scan-enable tree that no edit had touched. The rounds that do not route hand the next one their
+database and their list of nets to route again.
 One corner a session, because with both loaded the AXI clock takes the slow corner's latency at the
 fast one; one mode a session, because each mode is its own SDC. Sign-off, the hand-off views and the
 layout checks read this variant.

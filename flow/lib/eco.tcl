@@ -242,13 +242,19 @@ if {[env_var_exists_and_non_empty ECO_TOUCHED_IN]} {
   }
 }
 
+# With ECO_REROUTE_ALL = 1 every signal net loses its wires and keeps its guides. The router's first
+# iteration routes the whole die again in any case, and in a later iteration it may rip up a net that
+# no edit touched at a pin it found no access point for (T7's first try: DRT-1231 at a scan flop's SE
+# pin in the third iteration, on the untouched scan-enable tree); with every net unrouted, pin access
+# is computed for every pin.
+set reroute_all [expr {[env_var_exists_and_non_empty ECO_REROUTE_ALL] && $::env(ECO_REROUTE_ALL)}]
 set rerouted 0
 foreach net [$block getNets] {
   set name [$net getName]
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
     continue
   }
-  if {[dict exists $touched $name]} {
+  if {$reroute_all || [dict exists $touched $name]} {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire

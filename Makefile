@@ -196,18 +196,20 @@ TOP_ECO_VARIANT ?= eco
 TOP_ECO_RESULTS = build/pdcch_decoder/results/asap7/pdcch_decoder/$(TOP_ECO_VARIANT)
 TOP_ECO = $(TOP) FLOW_VARIANT=$(TOP_ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl ECO_SOURCE_DIR=$(CURDIR)/$(TOP_RESULTS) \
           ECO_SDC=$(CURDIR)/constraints/pdcch_decoder.sdc ECO_MAX_TRANSITION=300 ECO_LOCK=1 \
-          SETUP_SLACK_MARGIN=15
+          ECO_DONT_USE=1 SETUP_SLACK_MARGIN=15
 
 $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.gds &: $(TOP_RESULTS)/6_final.odb flow/lib/eco.tcl
-	$(TOP_ECO) RUN_LOG_NAME_STEM=6_0_eco_1 CORNERS=slow ECO_MODE=func ECO_STEPS="ports design setup hold" \
-	  ECO_ROUTE=0 ECO_OUTPUT=6_0_eco_1
+	$(TOP_ECO) RUN_LOG_NAME_STEM=6_0_eco_0 CORNERS=slow ECO_MODE=func ECO_STEPS="ports design" ECO_ESTIMATE=1 \
+	  ECO_ROUTE=0 ECO_OUTPUT=6_0_eco_0
+	$(TOP_ECO) RUN_LOG_NAME_STEM=6_0_eco_1 CORNERS=slow ECO_MODE=func ECO_STEPS="design setup hold" \
+	  ECO_SOURCE_DB=$(CURDIR)/$(TOP_ECO_RESULTS)/6_0_eco_0.odb ECO_ROUTE=0 ECO_OUTPUT=6_0_eco_1
 	$(TOP_ECO) RUN_LOG_NAME_STEM=6_0_eco_2 CORNERS=slow ECO_MODE=scan_shift ECO_STEPS="hold" ECO_FREE_PORTS=scan_en \
 	  ECO_SOURCE_DB=$(CURDIR)/$(TOP_ECO_RESULTS)/6_0_eco_1.odb ECO_ROUTE=0 ECO_OUTPUT=6_0_eco_2
 	$(TOP_ECO) RUN_LOG_NAME_STEM=6_0_eco_3 CORNERS=fast ECO_MODE=func ECO_STEPS="design hold" \
 	  ECO_SOURCE_DB=$(CURDIR)/$(TOP_ECO_RESULTS)/6_0_eco_2.odb ECO_ROUTE=0 ECO_OUTPUT=6_0_eco_3
 	$(TOP_ECO) RUN_LOG_NAME_STEM=6_0_eco_4 CORNERS=fast ECO_MODE=scan_shift ECO_STEPS="hold" ECO_FREE_PORTS=scan_en \
 	  ECO_SOURCE_DB=$(CURDIR)/$(TOP_ECO_RESULTS)/6_0_eco_3.odb \
-	  ECO_TOUCHED_IN="$(foreach n,1 2 3,$(CURDIR)/$(TOP_ECO_RESULTS)/6_0_eco_$(n).touched)" ECO_REROUTE_ALL=1
+	  ECO_TOUCHED_IN="$(foreach n,0 1 2 3,$(CURDIR)/$(TOP_ECO_RESULTS)/6_0_eco_$(n).touched)" ECO_REROUTE_ALL=1
 	$(TOP) FLOW_VARIANT=$(TOP_ECO_VARIANT) do-6_report do-gds
 
 pdcch_decoder-eco: $(TOP_ECO_RESULTS)/6_final.odb

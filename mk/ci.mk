@@ -5,8 +5,8 @@ CI_OUT = build/ci
 .PHONY: ci-function ci-model ci-checks
 
 ci-function:
-	signoff run signoff/polar_engine.toml --only lock,design,bench,coverage --out $(CI_OUT)/polar_engine
-	signoff run signoff/pdcch_decoder.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/pdcch_decoder
+	signoff run signoff/polar_engine.toml -j $(NUM_CORES) --only lock,design,bench,coverage --out $(CI_OUT)/polar_engine
+	signoff run signoff/pdcch_decoder.toml -j $(NUM_CORES) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/pdcch_decoder
 
 ci-model:
 	python3 model/selftest.py

@@ -12,12 +12,27 @@ set source_dir $::env(ECO_SOURCE_DIR)
 set source_db [expr {[env_var_exists_and_non_empty ECO_SOURCE_DB] ? $::env(ECO_SOURCE_DB) : "$source_dir/6_final.odb"}]
 set eco_route [expr {[env_var_exists_and_non_empty ECO_ROUTE] ? $::env(ECO_ROUTE) : 1}]
 read_db $source_db
+# With ECO_DONT_USE = 1 the flow's cells barred from use (DONT_USE_CELLS) stay barred in the repairs, as in
+# every stage of the flow; without it the repairs took the weak HB1xp67 for transition and long-wire
+# buffers (T7: 303 of them, up to 37.5 fF on a 23 fF limit and 0.6 ns of transition, and a setup path
+# 272 ps short through three of them)
+if {[env_var_exists_and_non_empty ECO_DONT_USE] && $::env(ECO_DONT_USE)} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
 set ::clock_tree_built 1
 set ::SIGNOFF_SDC_MODE [expr {[env_var_exists_and_non_empty ECO_MODE] ? $::env(ECO_MODE) : "func"}]
 source $::env(LAYER_PARASITICS_FILE)
 read_sdc $::env(ECO_SDC)
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $source_dir/6_final.spef
+# With ECO_ESTIMATE = 1 a round times every net with wires estimated from placement instead of the
+# extracted ones, and estimates each net again as it edits. A round on the extracted parasitics times
+# the nets that it makes with no wire: in T7 the scan outputs' port buffers, 480 um from their drivers,
+# were seen with none, and sign-off read 1.42 ns of transition at their inputs. The estimator refuses
+# to mix the two (EST-0104), so the port buffers and their wires are repaired in a round of their own.
+set eco_estimate [expr {[env_var_exists_and_non_empty ECO_ESTIMATE] && $::env(ECO_ESTIMATE)}]
+if {!$eco_estimate} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $source_dir/6_final.spef
+  }
 }
 # Ports whose case analysis the repair leaves out (ECO_FREE_PORTS). In scan shift, OpenSTA drops the
 # D-pin checks of the scan flops once scan_en holds their SE at 1, while sign-off times them (T5:
@@ -94,6 +109,10 @@ if {"ports" in $::env(ECO_STEPS)} {
   }
 }
 
+# Estimated after the edits and the start of incremental routing, which the estimator's state must follow
+if {$eco_estimate} {
+  estimate_parasitics -placement
+}
 if {"design" in $::env(ECO_STEPS)} {
   repair_design
 }

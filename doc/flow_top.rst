@@ -154,18 +154,22 @@ after 55 iterations (75 minutes, 22.7 GB).
 ECO
 ---
 
-The top's last repairs run on the routed database in four rounds of ``flow/lib/eco.tcl``, each with one
+The top's last repairs run on the routed database in five rounds of ``flow/lib/eco.tcl``, each with one
 corner and one mode, against sign-off's own constraints (``make pdcch_decoder-eco``, flow variant
-``eco``):
+``eco``). Every round bars the flow's barred cells (``ECO_DONT_USE``); without that the repairs of T7
+took the weak HB1xp67 (303 of them) and sign-off read -272.5 ps of setup and 37.5 fF on a 23 fF limit.
 
-#. SS, func: a buffer at each output port that meets logic directly (the scan outputs), transition
-   repair at 300 ps (sign-off's limit is 320), setup and hold;
+#. SS, func, on wires estimated from placement (``ECO_ESTIMATE``): a buffer at each output port that
+   meets logic directly (the scan outputs), and transition repair at 300 ps (sign-off's limit is 320).
+   A round on the extracted parasitics times the wires it makes with none: in T7 the scan outputs'
+   new buffers, 480 um from their drivers, read 1.42 ns at sign-off. The estimator refuses to mix its
+   estimates with read SPEF (EST-0104), so this round has no SPEF;
+#. SS, func: transition, setup and hold on the extracted parasitics;
 #. SS, scan shift: hold, with ``scan_en`` left free, because OpenSTA in the flow drops the scan flops'
    D-pin checks once SE is held at 1 and sign-off times them;
 #. FF, func: transition and hold;
-#. FF, scan shift: hold, with ``scan_en`` free; then every net that a round changed, and the nets of
-   the cells within 1 um of a changed cell, is routed again, and nets that share an instance's name
-   are renamed.
+#. FF, scan shift: hold, with ``scan_en`` free; then every signal net is routed again (below), and
+   nets that share an instance's name are renamed.
 
 In each round the cells that no edit made or resized are locked while the new ones are legalized
 (``ECO_LOCK``), so that only new and resized cells move; the top's rounds repair setup to a margin of
@@ -183,11 +187,17 @@ layout checks read this variant.
 Open points
 -----------
 
-* The top's ECO on T6 made its edits, but its routing (4,451 nets, 13,580 markers after the first
-  iteration) was stopped unfinished (third pass); then its sign-off run, hand-off views, flat timing and
-  clock insertion. The set of nets routed again may need narrowing.
+* T7 (the ECO without barred cells) was routed clean and signed off once (S7: FAIL on setup,
+  transition, capacitance, static drop and drc; structure and grid since fixed in the configuration).
+  T8 (barred cells, round 0 on estimates) was routing when the fourth pass landed; it has no sign-off
+  run, hand-off views or layout checks yet.
+* Static drop 7.23% (VDD) and 8.07% (VSS) against 2.5% with the bumps as sources (T7): the grid needs
+  rework. drc: 4,680 M4.W.3 markers over the cell area and 49 V4/V5 spacing markers near x = 145 um,
+  cause not found.
+* The routed H-tree's taps spread 15.1 ps at SS (limit 15; 0.3 ps at placement), and the skew over all
+  flops of both levels is 202.3 ps (limit 100).
 * The top's own cell count is above the plan's 30,000 after placement (30,392 in T5); sign-off's size
   limit is 45,000.
-* Trunk wires are not yet held to M7 and M6 by the router.
+* Trunk wires are not yet held to M7 and M6 by the router, which is the likely cause of the taps' spread.
 * The tap arrival is 75 ps above the plan's 250 ps, which the engine's 213 ps keeps within the 595 ps
   limit.

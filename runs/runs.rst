@@ -259,7 +259,37 @@ clock tree. A dash means the stage did not produce the figure.
      - \-
      - 13,580 after the first iteration of 4,451 nets
      - 317 buffers for transition in round 1
+   * - T7
+     - pdcch_decoder
+     - T6's ECO again (cells locked in legalization, setup margin 15 ps), every net rerouted on kept guides
+     - 48286aa
+     - \-272.5 at sign-off (S7)
+     - \-
+     - +4.9 at sign-off, both modes
+     - \-
+     - 12,728, 2,021, 1,539, 109, ... 0 after 62 iterations (first try: DRT-1231 in iteration 3)
+     - 303 HB1xp67 buffers from the ECO's repairs (barred cells not barred)
+   * - S7
+     - pdcch_decoder
+     - whole sign-off on T7 (``signoff run ... --record``)
+     - 48286aa
+     - \-272.5 (59 endpoints)
+     - \-4,699
+     - +4.9
+     - \-
+     - drc: 4,680 M4.W.3, 13 V4, 36 V5 in 374 of 1,870 windows
+     - SIGNOFF FAIL: 23 passed; failed structure, grid, ir, drc, slack, electrical; 395.1 mW
+   * - T8
+     - pdcch_decoder
+     - T6's ECO with barred cells barred and a first round on placement estimates (port buffers, transition)
+     - d13adff
+     - \-
+     - \-
+     - 5 + 404 + 53 + 36 hold buffers
+     - \-
+     - 12,470, 2,089, 1,545, ... (routing when this pass landed)
+     - 407 buffers for transition in round 0 (242 nets), 18 in round 1
 
 Records: ``engine_first_synthesis.rst`` (E1 to E5), ``top_first_placement.rst`` (T1, T2), ``mutants_first.rst`` (M1),
 ``mutants_second.rst`` (M2), ``engine_first_route.rst`` (E6, S1), ``top_first_route.rst`` (T3, T4),
-``second_pass.rst`` (E8, S4, T5), ``third_pass.rst`` (E9, S5, S6, T5 trials, T6).
+``second_pass.rst`` (E8, S4, T5), ``third_pass.rst`` (E9, S5, S6, T5 trials, T6), ``fourth_pass.rst`` (T7, S7, T8).

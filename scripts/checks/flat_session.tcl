@@ -50,7 +50,9 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
   }
   set late [get_property $pin arrival_max_rise]
   set early [get_property $pin arrival_min_rise]
-  if {$late eq "" || $early eq ""} {
+  # A pin that no clock of the mode reaches reads an infinite arrival (scan shift: the engines' core_clk
+  # flops under scan_clk), which is not a register of this clock
+  if {$late eq "" || $early eq "" || abs($late) > 1e6 || abs($early) > 1e6} {
     continue
   }
   incr registers
@@ -72,10 +74,48 @@ foreach engine $engines {
     if {[string match $name/* [get_full_name $pin]] && [get_property $pin direction] eq "input"} {
       set late [get_property $pin arrival_max_rise]
       set early [get_property $pin arrival_min_rise]
-      set arrival [format %.1f [expr {($late + $early) / 2.0}]]
+      if {$late ne "" && $early ne "" && abs($late) < 1e6 && abs($early) < 1e6} {
+        set arrival [format %.1f [expr {($late + $early) / 2.0}]]
+      }
     }
   }
   puts "TAP $name $arrival"
 }
 
-report_parasitic_annotation
+# PARASITICS
+# Drivers whose net has no load are left out of the count: the trees' dummy loads (clkload*, whose outputs
+# are open) and unread input ports; in T7 they were all 5,392 unannotated drivers.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+set unannotated 0
+set loadless 0
+foreach line [split $annotation \n] {
+  set name [string trim $line]
+  if {$name eq "" || [string match Found* $name]} {
+    continue
+  }
+  set net ""
+  set pin [get_pins -quiet $name]
+  if {$pin ne ""} {
+    set net [get_nets -quiet -of_objects $pin]
+  } elseif {[get_ports -quiet $name] ne ""} {
+    # A port's net has the port's name
+    set net [get_nets -quiet $name]
+  }
+  set loads 0
+  if {$net ne ""} {
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      incr loads
+    }
+    foreach port [get_ports -quiet -of_objects $net -filter "direction == output"] {
+      incr loads
+    }
+  }
+  if {$loads == 0} {
+    incr loadless
+  } else {
+    incr unannotated
+    puts "UNANNOTATED $name"
+  }
+}
+puts "Found $unannotated unannotated drivers."
+puts "LOADLESS $loadless unannotated drivers without loads"

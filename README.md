@@ -9,30 +9,33 @@ AXI4-Lite at half the core clock. The top is `pdcch_decoder`; the engine partiti
 placed eight times, with one 128x64 channel buffer and four 64x64 path memories each (40 SRAM macros).
 
 ![Routed engine, run E9](runs/polar_engine_route.png)
-![Routed top, run T6 before its ECO](runs/pdcch_decoder_route.png)
+![Routed top after its ECO, run T7](runs/pdcch_decoder_route.png)
 
 The design is **not signed off**. The engine is signed off: SIGNOFF PASS with all 27 checks (run S6 on
-E9, after strap pairs added by its ECO took the static drop from 0.77% to 0.28%). The top is routed
-with no violation and written to GDS (T6), but its ECO's routing was stopped unfinished and its
-sign-off has not run, so the top has no verdict. Every open item is listed under Status and in `signoff/pending`.
+E9, after strap pairs added by its ECO took the static drop from 0.77% to 0.28%). The top has been
+through its ECO, routed with no router violation and signed off once, with a FAIL (run S7 on T7):
+setup -272.5 ps, transition and capacitance misses, static drop 7.2%/8.1% against 2.5%, and drc
+markers. The ECO's fixes for the first two are in run T8, which was still routing when this pass
+landed. Every open item is listed under Status and in `signoff/pending`.
 
 ## Targets and results
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | core clock, engine | 983.04 MHz (1017.25 ps) | setup +26.4 ps, hold +8.8 ps at sign-off, both modes, SS and FF | S6, e7fda99 |
-| core clock, top | 983.04 MHz | setup +0.6 ps at global route (flow report); routed top not yet timed by sign-off | T6, e7fda99 |
+| core clock, top | 983.04 MHz | setup -272.5 ps, hold +4.9 ps at sign-off (both modes); flat across both levels: setup -350.6 ps, hold +2.5 ps | S7 on T7, 48286aa |
 | decode cycles, N = 512, K = 164 | at most 1,800 | 1,624 | testbench workload run, b79fa31 |
 | slot cycles, 80 decodings | at most 18,500 | 14,491 (17,822 with every return at 40 cycles) | testbench workload run, b79fa31 |
 | engine cells | 42,000 (planned 21,000) | 55,359 synthesized | S6 |
-| top cells, own logic | 30,000 (planned 15,000) | 30,392 placed | T5 |
-| clock insertion to engine flops | at most 595 ps | 546 ps at SS (taps 328.0 ps, engine 217.8 ps), placement parasitics | T5 |
-| tap spread | at most 15 ps | 0.3 ps at SS, placement parasitics | T5 |
-| static IR drop | engine 0.5%, top 2.5% | engine 0.28% VDD, 0.27% VSS (0.77% in S4, 1.56% in S3); top not measured | S6 |
-| engine power | | 48.4 mW at SS | S6 |
-| SLVT share, hold buffers | 32% of cells, 8% of cell area | engine 13.2% and 1.26%; top not routed | E7 |
-| mutants | 85% and 70% | top 27 of 30 and 17 of 20 (`signoff run --only design,bench,coverage,mutants`, e7fda99); engine 27 of 30 and 18 of 20 | S6 |
-| coverage, lines and branches | 90% | top 99.6% and 99.2%; engine met | same top run, S6 |
+| top cells, own logic | 30,000 (planned 15,000) | 29,943 synthesized; size check passes | S7 |
+| clock insertion to engine flops | at most 595 ps | 495.0 ps at SS, routed (`make check-clock_insertion`) | T7 after S7, 48286aa |
+| tap spread | at most 15 ps | 15.1 ps at SS, routed (0.3 ps at placement) | T7 after S7 |
+| clock skew, both levels | at most 100 ps | 202.3 ps at SS over 55,911 flops | T7 after S7 |
+| static IR drop | engine 0.5%, top 2.5% | engine 0.28% VDD, 0.27% VSS (S6); top 7.23% VDD, 8.07% VSS with bumps at 40 um | S6; T7 (`--only structure,grid,ir`, d13adff) |
+| power | | engine 48.4 mW (S6), top 395.1 mW (S7), at SS | S6, S7 |
+| SLVT share, hold buffers | 32% of cells, 8% of cell area | engine 13.3% and 1.32%, top 10.7% and 2.13% | E9, T7 (`make check-slvt_share check-hold_buffer_share`) |
+| mutants | 85% and 70% | top 27 of 30 and 17 of 20; engine 27 of 30 and 18 of 20 | S7, S6 |
+| coverage, lines and branches | 90% | top 99.6% and 99.2%; engine met | S7, S6 |
 | LLR return latency | at most 8 cycles | 8 at N = 128 and 512, every engine | `make check-llr_latency`, b79fa31 |
 
 Runs are listed in [runs/runs.rst](runs/runs.rst), each with its record.
@@ -43,19 +46,29 @@ Closed: the specification (`doc/interface.rst`, `doc/plan.rst`), the design revi
 (`doc/design_review.rst`), the bit-accurate reference model (`model/`) and its generated cases, the RTL
 of both levels, frozen at b79fa31 (see the plan's section on the RTL freeze; later RTL changes name their
 reason: fdfdf04 restructures the DCI collector's beat choice and counters after T4's timing report), the self-checking testbench with all twelve runs passing (engine mutants 27 of 30 since cases `copies` and `fourth`), constraints for both modes at both
-levels, the engine from RTL to GDS with its ECO stage and signed off (S6), and the top routed with no
-violation to GDS (T6).
+levels, the engine from RTL to GDS with its ECO stage and signed off (S6), the top routed with no
+violation to GDS (T6) and through its ECO (T7) to a whole sign-off run (S7, FAIL), and the layout checks
+of scan shift (18 of 18 chains intact), SLVT share and hold-buffer share, which pass on T7.
 
 Open, each with its reason:
 
-- Top: the ECO on the routed top (four rounds, one corner and mode each: port buffers, transition,
-  setup, hold in both modes, then routing; `make pdcch_decoder-eco`) made its edits, but its routing
-  (4,451 nets, 13,580 markers after the first iteration) was stopped when this pass ended, so the top
-  has no sign-off verdict, hand-off views, flat timing or clock-insertion figure. Before the ECO, T6
-  timed at -29.9 ps setup, -34.7 ps hold (func) and -94.9 ps hold (scan shift) in a trial timing run. A trial
-  timing run on T5 (see runs/third_pass.rst) found what it is for: transition up to 366 ps (limit 320),
-  16 scan outputs without a port buffer, setup -19.3 ps, hold -46 ps (func) and -104.6 ps (scan shift,
-  AXI inputs), and 22 H-tree nets that share their buffers' names.
+- Top, run S7 on T7 (see runs/fourth_pass.rst; SIGNOFF FAIL, 23 checks passed, hold +4.9 ps in both
+  modes): setup -272.5 ps and transition/capacitance misses (up to 1.42 ns and 37.5 fF), because the
+  ECO's repairs took the barred HB1xp67 and timed the scan outputs' new 480 um wires without
+  parasitics. Both are fixed in the ECO script (barred cells set; port buffers and transition repaired
+  first on placement estimates); run T8 with them was routing when this pass landed and has no
+  sign-off run yet.
+- Top static drop 7.23% (VDD) and 8.07% (VSS) against 2.5%, with the bumps at 40 um as sources
+  (generated by `scripts/power_sources.py`): the top's grid needs rework; cause not yet analysed.
+- Top drc: 4,680 M4.W.3 markers (M4 shapes 96 nm tall) over the cell area and 49 V4/V5 spacing
+  markers near x = 145 um, in 374 of 1,870 windows; cause not yet found.
+- Clocks across both levels: skew 202.3 ps over all flops (limit 100) and tap spread 15.1 ps (limit
+  15) after routing; flat timing across both levels: setup -350.6 ps at SS (hold passes).
+- `make signoff` has not yet run from a clean checkout; S7 ran on the build folder's results.
+- The engine's ECO (E9, signed off in S6) was made before the ECO set the barred cells, and holds 31
+  HB4xp67 hold buffers; its make rule keeps the new ECO options off so that a rebuild gives E9 again.
+- The flat-timing session's new count of unannotated drivers (drivers without loads left out) has not
+  yet been seen to fail on a bad input, and its func sessions have not been run with it.
 - The register files' clock pins arrive 7 to 25 ps ahead of the engine's flops, short of the plan's
   40 ps.
 - In scan shift, OpenSTA in the flow drops the scan flops' D-pin checks once SE is held at 1, while
@@ -64,7 +77,7 @@ Open, each with its reason:
   DRT-1231 (`flow/polar_engine/eco_clear.txt`).
 - The engine is 2.6 times its planned size. `LIST_SIZE` = 4 is kept because the requirements fix the
   macro count at 40; the count at other list sizes is in the runs table.
-- The top's own cell count (30,392 in T5) is above the plan's 30,000 and within sign-off's 45,000.
+- The top's own cell count was 30,392 at placement in T5, above the plan's 30,000 (29,943 synthesized; sign-off's size limit 45,000).
 
 ## Building and testing
 

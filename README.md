@@ -67,8 +67,6 @@ Open, each with its reason:
 - `make signoff` has not yet run from a clean checkout; S7 ran on the build folder's results.
 - The engine's ECO (E9, signed off in S6) was made before the ECO set the barred cells, and holds 31
   HB4xp67 hold buffers; its make rule keeps the new ECO options off so that a rebuild gives E9 again.
-- The flat-timing session's new count of unannotated drivers (drivers without loads left out) has not
-  yet been seen to fail on a bad input, and its func sessions have not been run with it.
 - The register files' clock pins arrive 7 to 25 ps ahead of the engine's flops, short of the plan's
   40 ps.
 - In scan shift, OpenSTA in the flow drops the scan flops' D-pin checks once SE is held at 1, while

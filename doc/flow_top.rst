@@ -189,8 +189,9 @@ Open points
 
 * T7 (the ECO without barred cells) was routed clean and signed off once (S7: FAIL on setup,
   transition, capacitance, static drop and drc; structure and grid since fixed in the configuration).
-  T8 (barred cells, round 0 on estimates) was routing when the fourth pass landed; it has no sign-off
-  run, hand-off views or layout checks yet.
+  T8 (barred cells, round 0 on estimates) routed clean; a trial timing run reads setup +3.2 ps, hold
+  -2.3 ps (2 endpoints, FF scan shift) and 1.2 ns of transition at 8 scan-out buffer inputs, whose
+  480 um wires round 0 did not repair. No whole sign-off, hand-off views or layout checks on T8 yet.
 * Static drop 7.23% (VDD) and 8.07% (VSS) against 2.5% with the bumps as sources (T7): the grid needs
   rework. drc: 4,680 M4.W.3 markers over the cell area and 49 V4/V5 spacing markers near x = 145 um,
   cause not found.

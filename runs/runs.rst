@@ -283,12 +283,12 @@ clock tree. A dash means the stage did not produce the figure.
      - pdcch_decoder
      - T6's ECO with barred cells barred and a first round on placement estimates (port buffers, transition)
      - d13adff
+     - +3.2 (trial timing run)
+     - 0
+     - \-2.3 (FF, scan shift); 5 + 404 + 53 + 36 hold buffers
      - \-
-     - \-
-     - 5 + 404 + 53 + 36 hold buffers
-     - \-
-     - 12,470, 2,089, 1,545, ... (routing when this pass landed)
-     - 407 buffers for transition in round 0 (242 nets), 18 in round 1
+     - 12,470, 2,089, 1,545, 99, 47, ... 0 after 27 iterations
+     - trial ``--only timing``: setup +3.2 ps (SS), hold -2.3 ps (FF, scan shift, 2 endpoints), 8 scan-out buffer inputs over 320 ps (1.2 ns)
 
 Records: ``engine_first_synthesis.rst`` (E1 to E5), ``top_first_placement.rst`` (T1, T2), ``mutants_first.rst`` (M1),
 ``mutants_second.rst`` (M2), ``engine_first_route.rst`` (E6, S1), ``top_first_route.rst`` (T3, T4),

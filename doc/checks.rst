@@ -98,12 +98,16 @@ latencies. The clock figures are taken in ``func`` at SS over the flop clock pin
 SRAM clock pins are left out, since they are tapped about 40 ps early on purpose. ``flat_timing`` runs
 both modes at SS and FF, at most four sessions at once, and also fails when a driver has no parasitics.
 
-``scan_shift`` simulates the top's netlist with the engine's netlist and the kit's cell models in Icarus,
-with ``scan_en`` and ``scan_mode`` high, and shifts a random pattern into all 18 chains. The kit ships RVT
-models only, so the script writes LVT and SLVT copies whose module names alone differ. A chain is intact
-when its output is its input delayed by its length and inverted for an odd length, because SDFH has QN
-only. The lengths of all chains must add up to the number of SDFH cells, and the chains of each level must
-be balanced within 10%. ``--level polar_engine`` simulates the engine alone.
+``scan_shift`` simulates the top's netlist with the engine's netlist in Verilator, with ``scan_en`` and
+``scan_mode`` high, and shifts a random pattern into all 18 chains. The cell models are written by Yosys
+from the Liberty functions of the three Vt flavours, and the clock gates get a latch model in the script,
+since their state table has no function that read_liberty can use. A chain is intact when its output is
+its input delayed by its length and inverted for an odd length, because SDFH has QN only. Verilator has
+two states, so the model runs three times, with every flop, latch and macro word starting at 0, at 1 and
+at random, and a chain must show the same length in all three. The lengths of all chains must add up to
+the number of SDFH cells, and the chains of each level must be balanced within 10%. The top takes about
+6 minutes, most of it in Verilator's conversion and the C++ build (Icarus took 67 minutes on T7).
+``--level polar_engine`` simulates the engine alone.
 
 Bad inputs
 ----------
@@ -129,3 +133,12 @@ bad case misses each target once:
    python3 scripts/checks/clock_insertion.py --engine $C/polar_engine --top $C/pdcch_decoder --sdc $C/case.sdc
    python3 scripts/checks/flat_timing.py --engine $C/polar_engine --top $C/pdcch_decoder --sdc $C/case.sdc
    python3 scripts/checks/scan_shift.py --engine $C/polar_engine/layout/final.v --top $C/pdcch_decoder/layout/final.v
+
+With Verilator, ``scan_shift`` passes the good case and fails the bad one (10 of 18 chains intact). On
+T7's sign-off netlists it gives the same 18 lengths as Icarus did (3,155 flops in each engine chain,
+2,715 and 2,716 in the top's), and fails with the chain named when one SI of chain 16 is tied low or
+when the SI nets of chains 16 and 17 are swapped.
+
+A weakness remains from the two-state model. A chain that is completed only by a state that is neither
+shifted nor reset would read as X in Icarus and fail there, while here it passes if it works from all
+zeros, all ones and the random start alike.

@@ -3,21 +3,23 @@ import glob
 import os
 import re
 
-from common import ENGINE_SIGNOFF, ROOT, TOP_SIGNOFF, fail, figure, finish, require, run, work_folder
+from common import BUILD, ENGINE_SIGNOFF, ROOT, TOP_SIGNOFF, fail, figure, finish, liberty, require, run
 
 NAME = "scan_shift"
-KIT_MODELS = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/verilog/stdcell")
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--engine", default=f"{ENGINE_SIGNOFF}/layout/final.v", help="stitched netlist of polar_engine")
 parser.add_argument("--top", default=f"{TOP_SIGNOFF}/layout/final.v", help="stitched netlist of pdcch_decoder")
 parser.add_argument("--level", choices=("pdcch_decoder", "polar_engine"), default="pdcch_decoder",
                     help="polar_engine simulates the engine alone")
+parser.add_argument("--work", default=os.path.join(BUILD, NAME), help="work folder")
 args = parser.parse_args()
 
-folder = work_folder(NAME)
-netlists = [args.engine] + ([args.top] if args.level == "pdcch_decoder" else [])
-require(NAME, *netlists, KIT_MODELS)
+folder = os.path.abspath(args.work)
+os.makedirs(folder, exist_ok=True)
+netlists = [os.path.abspath(path) for path in [args.engine] + ([args.top] if args.level == "pdcch_decoder" else [])]
+libraries = [path for path in liberty("TT") if "fakeregfile" not in path]
+require(NAME, *netlists, *libraries)
 
 # SCAN FLOPS IN THE NETLISTS
 instance_pattern = re.compile(r"^\s*(\w+)\s+(?:#\(.*?\)\s*)?\\?([\w\[\]./$]+)\s*\(", re.M)
@@ -43,18 +45,49 @@ if scan_flops < chains:
     fail(NAME, f"{scan_flops} scan flops for {chains} chains: the netlist is not stitched")
 
 # CELL MODELS
-# The kit ships RVT models only. LVT and SLVT copies differ in the module names alone.
-models = []
-for vt in ("R", "L", "SL"):
-    for source in sorted(glob.glob(os.path.join(KIT_MODELS, "asap7sc7p5t_*.v"))) + [os.path.join(KIT_MODELS, "empty.v")]:
-        copy = os.path.join(folder, "models", vt, os.path.basename(source))
-        os.makedirs(os.path.dirname(copy), exist_ok=True)
-        with open(source) as handle:
-            text = handle.read()
-        with open(copy, "w") as handle:
-            handle.write(re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{vt}", text))
-        models.append(copy)
-models += sorted(glob.glob(os.path.join(ROOT, "rtl/sim/fakeregfile_*.v")))
+# Yosys writes the models from the Liberty functions of all three Vt flavours. The clock gates are
+# given the latch model below, because read_liberty cannot turn their statetable into logic.
+cell_models = os.path.join(folder, "cells.v")
+script = "".join(f"read_liberty -ignore_miss_func {path}\n" for path in libraries)
+script += f"write_verilog -noattr {cell_models}\n"
+with open(os.path.join(folder, "cells.ys"), "w") as handle:
+    handle.write(script)
+if os.path.exists(cell_models):
+    os.remove(cell_models)
+code, text = run(NAME, ["yosys", "-q", os.path.join(folder, "cells.ys")], os.path.join(folder, "cells.log"), 600)
+if code != 0 or not os.path.exists(cell_models):
+    fail(NAME, f"yosys could not write the cell models, see {os.path.join(folder, 'cells.log')}")
+with open(cell_models) as handle:
+    modelled = set(re.findall(r"^module\s+(\w+)", handle.read(), re.M))
+
+macro_models = sorted(glob.glob(os.path.join(ROOT, "rtl/sim/fakeregfile_*.v")))
+modelled |= {os.path.basename(path)[:-2] for path in macro_models}
+used = {cell for cells in contents.values() for cell in cells} - set(contents)
+gates = sorted(cell for cell in used - modelled if cell.startswith("ICG"))
+missing = sorted(used - modelled - set(gates))
+if missing:
+    fail(NAME, f"no simulation model for {', '.join(missing)}")
+
+gate_models = os.path.join(folder, "clock_gates.v")
+with open(gate_models, "w") as handle:
+    for gate in gates:
+        handle.write(f"""module {gate} (GCLK, ENA, SE, CLK);
+  input ENA;
+  input SE;
+  input CLK;
+  output GCLK;
+  reg enable;
+
+  always @(CLK or ENA or SE) begin
+    if (!CLK) begin
+      enable = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable;
+endmodule
+
+""")
 
 # BENCH
 # The search for a chain's length stops 10% above an even split of its level's flops
@@ -92,39 +125,67 @@ module scan_shift_tb;
 endmodule
 """)
 
-binary = os.path.join(folder, "scan_shift.vvp")
-command = ["iverilog", "-g2012", "-o", binary, "-s", "scan_shift_tb", bench] + netlists + models
+# The scoped dataflow optimizer is switched off because it runs for 16 minutes on the top. Older
+# Verilator releases have no such stage and are told to ignore the option.
+binary = os.path.join(folder, "obj", "scan_shift")
+if os.path.exists(binary):
+    os.remove(binary)
+command = ["verilator", "--binary", "--timing", "-j", "4", "--threads", "1", "--x-initial", "unique",
+           "--future0", "fno-dfg-scoped", "-fno-dfg-scoped", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+           "--top-module", "scan_shift_tb", "--Mdir", os.path.join(folder, "obj"), "-o", "scan_shift",
+           bench] + netlists + [cell_models, gate_models] + macro_models
 code, text = run(NAME, command, os.path.join(folder, "build.log"), 1800)
 if code != 0 or not os.path.exists(binary):
-    fail(NAME, "iverilog failed, see build/checks/scan_shift/build.log")
-code, text = run(NAME, ["vvp", "-n", binary], os.path.join(folder, "run.log"), 7200)
+    fail(NAME, f"verilator failed, see {os.path.join(folder, 'build.log')}")
 
 # CHAIN LENGTHS
 # The output of an intact chain of L flops is its input L cycles earlier, inverted when L is odd (SDFH has QN only)
-outputs = []
-inputs = []
-for line in text.splitlines():
-    if line.startswith("SHIFT "):
-        _, _, out_bits, in_bits = line.split()
-        outputs.append(out_bits[::-1])
-        inputs.append(in_bits[::-1])
-if len(outputs) != cycles:
-    fail(NAME, f"the simulation stopped after {len(outputs)} of {cycles} cycles")
+def chain_lengths(text):
+    outputs = []
+    inputs = []
+    for line in text.splitlines():
+        if line.startswith("SHIFT "):
+            _, _, out_bits, in_bits = line.split()
+            outputs.append(out_bits[::-1])
+            inputs.append(in_bits[::-1])
+    if len(outputs) != cycles:
+        fail(NAME, f"the simulation stopped after {len(outputs)} of {cycles} cycles")
+    lengths = {}
+    for chain in range(chains):
+        for length in range(1, longest + 1):
+            if all(outputs[t][chain] == str(int(inputs[t - length][chain]) ^ (length % 2))
+                   for t in range(length, cycles)):
+                lengths[chain] = length
+                break
+    return lengths
+
+# Verilator has two states. Flops, latches and macro words start at zero, at one and at random in
+# three runs, and a chain passes only with the same length in all three. A state left over from the
+# start (an X in a four-state simulator) can then never complete a chain.
+runs = []
+for start in ("0", "1", "2"):
+    log = os.path.join(folder, f"run_{start}.log")
+    code, text = run(NAME, [binary, f"+verilator+rand+reset+{start}", "+verilator+seed+1"], log, 600)
+    if code != 0:
+        fail(NAME, f"the simulation failed, see {log}")
+    runs.append(chain_lengths(text))
 
 lengths = {}
 for chain in range(chains):
-    for length in range(1, longest + 1):
-        if all(outputs[t][chain] == str(int(inputs[t - length][chain]) ^ (length % 2))
-               for t in range(length, cycles)):
-            lengths[chain] = length
-            break
-    print(f"chain {chain}: " + (f"{lengths[chain]} flops" if chain in lengths else "pattern never comes out"))
+    found = {lengths_of_run.get(chain) for lengths_of_run in runs}
+    if len(found) == 1 and None not in found:
+        lengths[chain] = found.pop()
+        print(f"chain {chain}: {lengths[chain]} flops")
+    elif found == {None}:
+        print(f"chain {chain}: pattern never comes out")
+    else:
+        print(f"chain {chain}: length depends on the starting state")
 
 broken = [chain for chain in range(chains) if chain not in lengths]
 total = sum(lengths.values())
 notes = []
 if broken:
-    notes.append(f"chains {', '.join(map(str, broken))} broken")
+    notes.append(f"chain{'s' if len(broken) > 1 else ''} {', '.join(map(str, broken))} broken")
 elif total != scan_flops:
     notes.append(f"chains hold {total} flops, the netlist has {scan_flops} scan flops")
 if other_flops:

@@ -15,6 +15,13 @@ TOP_RESULTS    = build/pdcch_decoder/results/asap7/pdcch_decoder/base
 ENGINE_ECO_RESULTS = build/polar_engine/results/asap7/polar_engine/eco
 ENGINE_FINAL_RESULTS = build/polar_engine/results/asap7/polar_engine/final
 
+# The top's ECO (variant eco) and the rounds on its routed database (variant final), which sign-off reads.
+# Defined here, because make expands a rule's prerequisites where it reads the rule.
+TOP_ECO_VARIANT ?= eco
+TOP_ECO_RESULTS = build/pdcch_decoder/results/asap7/pdcch_decoder/$(TOP_ECO_VARIANT)
+TOP_FINAL_VARIANT ?= final
+TOP_FINAL_RESULTS = build/pdcch_decoder/results/asap7/pdcch_decoder/$(TOP_FINAL_VARIANT)
+
 .PHONY: polar_engine-synth polar_engine-floorplan polar_engine-place polar_engine-report polar_engine-check polar_engine-early \
         polar_engine-clean pdcch_decoder-synth pdcch_decoder-floorplan pdcch_decoder-place pdcch_decoder-report pdcch_decoder-check \
         pdcch_decoder-early pdcch_decoder-clean floorplan-case ci
@@ -143,12 +150,12 @@ htree: pdcch_decoder-cts
 # of them failed.
 SIGNOFF_OUT = build/signoff
 
-.PHONY: signoff polar_engine-signoff pdcch_decoder-signoff
+.PHONY: signoff polar_engine-signoff pdcch_decoder-signoff pdcch_decoder-eco pdcch_decoder-eco-final
 
 polar_engine-signoff: $(ENGINE_FINAL_RESULTS)/6_final.odb $(ENGINE_FINAL_RESULTS)/6_final.gds
 	signoff run signoff/polar_engine.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/polar_engine --record
 
-pdcch_decoder-signoff: $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.gds
+pdcch_decoder-signoff: $(TOP_FINAL_RESULTS)/6_final.odb $(TOP_FINAL_RESULTS)/6_final.gds
 	signoff run signoff/pdcch_decoder.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/pdcch_decoder --record
 
 signoff:
@@ -162,11 +169,11 @@ signoff:
 # GDS, abstract, netlist, SPEF and SDC of the routed top after its ECO, and its Liberty at each corner, each corner in a
 # session of its own
 HANDOFF_DIR = build/handoff
-TOP_HANDOFF = $(TOP) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/pdcch_decoder/handoff.tcl HANDOFF_DIR=$(CURDIR)/$(HANDOFF_DIR)
+TOP_HANDOFF = $(TOP) FLOW_VARIANT=$(TOP_FINAL_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/pdcch_decoder/handoff.tcl HANDOFF_DIR=$(CURDIR)/$(HANDOFF_DIR)
 
 .PHONY: handoff
 
-handoff: $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.gds
+handoff: $(TOP_FINAL_RESULTS)/6_final.odb $(TOP_FINAL_RESULTS)/6_final.gds
 	$(TOP_HANDOFF) CORNERS=slow RUN_LOG_NAME_STEM=handoff_SS
 	$(TOP_HANDOFF) CORNERS=fast RUN_LOG_NAME_STEM=handoff_FF
 	$(TOP_HANDOFF) CORNERS=typical 'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $(CURDIR)/$(VIEWS_DIR)/polar_engine_TT.lib' \
@@ -206,8 +213,6 @@ polar_engine-final: $(ENGINE_FINAL_RESULTS)/6_final.gds
 # T8 lost 12 ps of hold on an input path in scan shift there; in the functional round at FF the same
 # margin took 2,000 buffers in T9. That round routes every net that a round changed, and
 # renames nets that share an instance's name (the H-tree's), which the netlist cannot hold.
-TOP_ECO_VARIANT ?= eco
-TOP_ECO_RESULTS = build/pdcch_decoder/results/asap7/pdcch_decoder/$(TOP_ECO_VARIANT)
 TOP_ECO = $(TOP) FLOW_VARIANT=$(TOP_ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl ECO_SOURCE_DIR=$(CURDIR)/$(TOP_RESULTS) \
           ECO_SDC=$(CURDIR)/constraints/pdcch_decoder.sdc ECO_MAX_TRANSITION=300 ECO_LOCK=1 \
           ECO_DONT_USE=1 SETUP_SLACK_MARGIN=15
@@ -230,6 +235,26 @@ $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.gds &: $(TOP_RESULTS)/
 
 pdcch_decoder-eco: $(TOP_ECO_RESULTS)/6_final.odb
 
+# Rounds on the routed ECO database and its extracted parasitics, which route only the nets they touch.
+# Rerouting every net in the ECO's last round moves the clock tree's arrivals, so T11's ECO left 12 hold
+# misses of up to 3.4 ps at FF in scan shift (input paths into the AXI registers, whose tree arrives
+# about 28 ps after the input delay's reference pin) and 4 pins up to 342 ps at SS, all on sign-off's
+# parasitics. The result is the flow variant final, which sign-off, the hand-off and the layout checks
+# read.
+TOP_FINAL = $(TOP) FLOW_VARIANT=$(TOP_FINAL_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl \
+            ECO_SOURCE_DIR=$(CURDIR)/$(TOP_ECO_RESULTS) ECO_SDC=$(CURDIR)/constraints/pdcch_decoder.sdc \
+            ECO_MAX_TRANSITION=300 ECO_LOCK=1 ECO_DONT_USE=1 SETUP_SLACK_MARGIN=15
+
+$(TOP_FINAL_RESULTS)/6_final.odb $(TOP_FINAL_RESULTS)/6_final.gds &: $(TOP_ECO_RESULTS)/6_final.odb flow/lib/eco.tcl
+	$(TOP_FINAL) RUN_LOG_NAME_STEM=6_0_final_0 CORNERS=slow ECO_MODE=func ECO_STEPS="design" \
+	  ECO_ROUTE=0 ECO_OUTPUT=6_0_final_0
+	$(TOP_FINAL) RUN_LOG_NAME_STEM=6_0_final_1 CORNERS=fast ECO_MODE=scan_shift ECO_STEPS="hold" ECO_FREE_PORTS=scan_en \
+	  ECO_SOURCE_DB=$(CURDIR)/$(TOP_FINAL_RESULTS)/6_0_final_0.odb \
+	  ECO_TOUCHED_IN=$(CURDIR)/$(TOP_FINAL_RESULTS)/6_0_final_0.touched
+	$(TOP) FLOW_VARIANT=$(TOP_FINAL_VARIANT) do-6_report do-gds
+
+pdcch_decoder-eco-final: $(TOP_FINAL_RESULTS)/6_final.odb
+
 # LAYOUT PICTURES
 # Small PNGs of the routed levels for the README and the run records, from their final DEFs
 ASAP7_LEF = $(FLOW_HOME)/platforms/asap7/lef
@@ -239,8 +264,8 @@ PICTURE_LEFS = $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(ASAP7_LEF)/asap7sc7p5t_28
 
 .PHONY: pictures
 
-pictures: $(ENGINE_FINAL_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.odb
+pictures: $(ENGINE_FINAL_RESULTS)/6_final.odb $(TOP_FINAL_RESULTS)/6_final.odb
 	klayout -zz -r scripts/layout_picture.py -rd def=$(ENGINE_FINAL_RESULTS)/6_final.def \
 	  -rd lefs="$(PICTURE_LEFS)" -rd out=runs/polar_engine_route.png
-	klayout -zz -r scripts/layout_picture.py -rd def=$(TOP_ECO_RESULTS)/6_final.def \
+	klayout -zz -r scripts/layout_picture.py -rd def=$(TOP_FINAL_RESULTS)/6_final.def \
 	  -rd lefs="$(PICTURE_LEFS) $(CURDIR)/$(VIEWS_DIR)/polar_engine.lef" -rd out=runs/pdcch_decoder_route.png

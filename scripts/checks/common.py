@@ -7,7 +7,7 @@ ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
 BUILD = os.path.join(ROOT, "build", "checks")
 
 ENGINE_RESULTS = os.path.join(ROOT, "build/polar_engine/results/asap7/polar_engine/final")
-TOP_RESULTS = os.path.join(ROOT, "build/pdcch_decoder/results/asap7/pdcch_decoder/eco")
+TOP_RESULTS = os.path.join(ROOT, "build/pdcch_decoder/results/asap7/pdcch_decoder/final")
 ENGINE_SIGNOFF = os.path.join(ROOT, "build/signoff/polar_engine")
 TOP_SIGNOFF = os.path.join(ROOT, "build/signoff/pdcch_decoder")
 

@@ -320,7 +320,37 @@ clock tree. A dash means the stage did not produce the figure.
      - 0
      - 12,448, 2,028, 1,558, 82, 55, 59, 32, 31 after 8 iterations (capped trial)
      - routed: skew over both levels 40.5 ps (T9: 214.5), tap spread 7.8 ps (T9: 15.1), insertion 489.1 ps; at CTS 37.3 ps
+   * - T11
+     - pdcch_decoder
+     - from synthesis with every fix (dense grid, abstract with cut obstructions and the corrected pin rule, engine GDS, gate roots and balanced branches, M7 trunk guides); ECO rounds 0 to 4
+     - ef80304
+     - -2.4 against the 5 ps margin at global route (flow's SDC)
+     - 0
+     - +10.0 at global route; ECO: 2 + 1 + 105 + 1,923 hold buffers
+     - 0
+     - 12,324, 1,967, 1,390, 37, 9, ... 0 after 15 iterations (96 minutes); ECO's reroute 0 after 15
+     - tap spread 0.3 ps at CTS, top flops 536.7 to 580.3 ps against 548.7 ps at the engines' flops
+   * - S9
+     - pdcch_decoder
+     - sign-off of T11's ECO variant, stopped after 23 checks once two had failed
+     - ef80304
+     - +8.5 (SS, func)
+     - 0
+     - \-3.4 (FF, scan shift, 12 endpoints), -0.3 (TT, scan shift)
+     - \-
+     - not reported
+     - 18 passed (grid with the new bumps), 3 N/A, electrical fails (4 pins up to 341.6 ps at SS); ir, drc, routing, power, lvs not reported
+   * - T11 final
+     - pdcch_decoder
+     - stage eco-final on T11's ECO database: transition at SS, hold at FF in scan shift, touched nets routed
+     - f8eb9af
+     - +8.3 (sign-off's slack check alone, both modes)
+     - 0
+     - +5.0 (FF); 5 + 43 buffers
+     - \-
+     - 1,507, 1,153, 1,140, 33, 5, 5, 0 (343 nets); routing check passes
+     - static drop 1.65% / 1.92%; clock_insertion, scan_shift and both shares pass; flat setup -1.5 ps at SS; drc and the whole sign-off not run
 
 Records: ``engine_first_synthesis.rst`` (E1 to E5), ``top_first_placement.rst`` (T1, T2), ``mutants_first.rst`` (M1),
 ``mutants_second.rst`` (M2), ``engine_first_route.rst`` (E6, S1), ``top_first_route.rst`` (T3, T4),
-``second_pass.rst`` (E8, S4, T5), ``third_pass.rst`` (E9, S5, S6, T5 trials, T6), ``fourth_pass.rst`` (T7, S7, T8), ``fifth_pass.rst`` (S8, T9, T10).
+``second_pass.rst`` (E8, S4, T5), ``third_pass.rst`` (E9, S5, S6, T5 trials, T6), ``fourth_pass.rst`` (T7, S7, T8), ``fifth_pass.rst`` (S8, T9, T10), ``sixth_pass.rst`` (T11, S9, T11 final).

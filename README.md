@@ -9,32 +9,36 @@ AXI4-Lite at half the core clock. The top is `pdcch_decoder`; the engine partiti
 placed eight times, with one 128x64 channel buffer and four 64x64 path memories each (40 SRAM macros).
 
 ![Routed engine, run E9](runs/polar_engine_route.png)
-![Routed top after its ECO, run T7](runs/pdcch_decoder_route.png)
+![Routed top after its ECO and repair stage, run T11](runs/pdcch_decoder_route.png)
 
 The design is **not signed off**. The engine is signed off: SIGNOFF PASS with all 27 checks (run S8 on
-E9, whose register-file supply vias were redrawn for the deck's M4 width rule; static drop 0.30%). The top
-was signed off once, with a FAIL (run S7 on T7). Since then the causes of S7's static drop and drc misses
-have been found and fixed in the flow (denser top grid, engine vias, abstract cut obstructions), and the
-clock skew across both levels has a fix in the clock tree script and the trunk's routing guides (40.5 ps
-of skew and 7.8 ps of tap spread on T10, routed in a capped trial); run T9 was routed with the first set of fixes but not taken through its ECO, and no top
-sign-off has run since S7. Every open item is listed under Status and in `signoff/pending`.
+E9, whose register-file supply vias were redrawn for the deck's M4 width rule; static drop 0.30%). The
+top's last whole sign-off is S7 on T7 (FAIL). Run T11 took the top from synthesis with every fix since
+then (denser grid, engine vias, abstract cut obstructions, balanced clock tree, M7 trunk guides) and
+routed with no marker, and its ECO routed clean too. Sign-off S9 on the ECO variant was stopped after 23
+checks, with setup met in both modes (+8.5 ps at SS), 18 checks passed, and two misses from the ECO's last round (hold
+-3.4 ps in scan shift at FF, transition 341.6 ps at 4 pins). A stage on the routed database repairs
+them (variant final): a partial run of sign-off's slack and electrical checks on it passes every item
+(setup +8.3 ps, hold +5.0 ps). It has not had a whole sign-off yet. Every open item is listed under Status and in
+`signoff/pending`.
 
 ## Targets and results
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | core clock, engine | 983.04 MHz (1017.25 ps) | setup +26.4 ps, hold +8.8 ps at sign-off, both modes, SS and FF | S8 (as S6), 06ef05b |
-| core clock, top | 983.04 MHz | setup -272.5 ps, hold +4.9 ps at sign-off (both modes); flat across both levels: setup -350.6 ps, hold +2.5 ps | S7 on T7, 48286aa |
+| core clock, top | 983.04 MHz | setup +8.3 ps, hold +5.0 ps, both modes, SS, TT and FF (sign-off's slack check alone, variant final); S7 on T7: setup -272.5 ps, flat across both levels -350.6 ps | T11 variant final, f8eb9af; S7, 48286aa |
 | decode cycles, N = 512, K = 164 | at most 1,800 | 1,624 | testbench workload run, b79fa31 |
 | slot cycles, 80 decodings | at most 18,500 | 14,491 (17,822 with every return at 40 cycles) | testbench workload run, b79fa31 |
 | engine cells | 42,000 (planned 21,000) | 55,359 synthesized | S6 |
 | top cells, own logic | 30,000 (planned 15,000) | 29,943 synthesized; size check passes | S7 |
-| clock insertion to engine flops | at most 595 ps | 495.0 ps at SS, routed (`make check-clock_insertion`); 489.1 ps on routed T10 (own measurement, not the check) | T7 after S7, 48286aa; T10, 67c401f |
-| tap spread | at most 15 ps | 15.1 ps at SS, routed; 7.8 ps on routed T10 with the trunk on M7 | T7 after S7; T10, 67c401f |
-| clock skew, both levels | at most 100 ps | 202.3 ps at SS over 55,911 flops, routed; 40.5 ps on routed T10 with the balanced tree | T7 after S7; T10, 67c401f |
-| static IR drop | engine 0.5%, top 2.5% | engine 0.30% (S8); top 7.23% VDD, 8.07% VSS with S7's grid, 1.66% and 1.93% with the new grid (PDNSim with sign-off's resistances, not a sign-off) | S8; T7 (`--only structure,grid,ir`, d13adff); T9, 06ef05b |
+| clock insertion to engine flops | at most 595 ps | 500.4 ps at SS, routed (`check-clock_insertion` on a partial sign-off run's netlists) | T11 variant final, f8eb9af |
+| tap spread | at most 15 ps | 9.6 ps at SS, routed (T7: 15.1) | T11 variant final, f8eb9af |
+| clock skew, both levels | at most 100 ps | 47.1 ps at SS over 55,911 flops, routed (T7: 202.3) | T11 variant final, f8eb9af |
+| flat timing, both levels | setup and hold met | setup -1.5 ps at SS in func (one top endpoint), hold +8.8 ps at FF | T11 variant final, f8eb9af |
+| static IR drop | engine 0.5%, top 2.5% | engine 0.30% (S8); top 1.65% VDD, 1.92% VSS (sign-off's ir check alone; S7's grid read 7.23% and 8.07%) | S8; T11 variant final, f8eb9af |
 | power | | engine 48.4 mW (S6), top 395.1 mW (S7), at SS | S6, S7 |
-| SLVT share, hold buffers | 32% of cells, 8% of cell area | engine 13.3% and 1.32%, top 10.7% and 2.13% | E9, T7 (`make check-slvt_share check-hold_buffer_share`) |
+| SLVT share, hold buffers | 32% of cells, 8% of cell area | engine 13.3% and 1.32%, top 9.5% and 4.44% | E9, T11 variant final (`make check-slvt_share check-hold_buffer_share`) |
 | mutants | 85% and 70% | top 27 of 30 and 17 of 20; engine 27 of 30 and 18 of 20 | S7, S6 |
 | coverage, lines and branches | 90% | top 99.6% and 99.2%; engine met | S7, S6 |
 | LLR return latency | at most 8 cycles | 8 at N = 128 and 512, every engine | `make check-llr_latency`, b79fa31 |
@@ -53,26 +57,23 @@ of scan shift (18 of 18 chains intact), SLVT share and hold-buffer share, which 
 
 Open, each with its reason:
 
-- Top sign-off: the last whole run is S7 on T7 (see runs/fourth_pass.rst; SIGNOFF FAIL, 23 checks passed,
-  hold +4.9 ps in both modes), with setup -272.5 ps and transition/capacitance misses, since fixed in the
-  ECO script (barred cells set; port buffers and transition repaired on placement estimates in both
-  modes). Run T9 carries the new grid, abstract and engine GDS; its ECO was run up to its fourth round
-  (the new scan-shift round buffered the 10 scan-out wires that T8 left at 1.2 ns) and then stopped, so
-  these fixes have not been seen at sign-off (runs/fifth_pass.rst).
-- Top static drop: 7.23% (VDD) and 8.07% (VSS) in S7 against 2.5%. The grid is now denser (M7 pairs every
-  2.16 um, 2 um M8/M9 straps every 8 um): 1.66% and 1.93% by PDNSim with sign-off's resistances on T9, not
-  yet judged by sign-off.
-- Top drc: S7's 4,680 M4.W.3 markers (pdngen's vias on the register files' M4 bars, inside the engines)
-  and 49 V4/V5 spacing markers at the engines' edge pins are fixed (engine vias redrawn, S8 passes;
-  engine cuts near the outline drawn in the abstract). A trial drc on T9 found neither, but T9 routed
-  with 19 markers at the `engine_id` pins from a rule of the abstract that the cut obstructions exposed;
-  that rule is fixed and tried on two engines, not yet in a full route.
-- Clocks across both levels: skew 202.3 ps (limit 100) and tap spread 15.1 ps (limit 15) on T7. Fixes:
-  clock gates on roots of their own with the top's branches balanced to the engines, and M7 guides for
-  the trunk. On T10, routed in a capped trial (8 iterations, 31 markers left), our own measurement reads
-  skew 40.5 ps, tap spread 7.8 ps and insertion 489.1 ps; the layout check itself needs a signed-off top
-  and has not run on them. Flat timing across both levels: setup -350.6 ps at SS on T7.
-- `make signoff` has not yet run from a clean checkout; S7 and S8 ran on the build folder's results.
+- Top sign-off: the last whole run is S7 on T7 (SIGNOFF FAIL). S9 on T11's ECO variant was stopped after
+  23 checks (runs/sixth_pass.rst): 18 passed, among them grid with the new bumps, and slack and
+  electrical failed on hold in scan shift (-3.4 ps at FF, -0.3 ps at TT, input paths into the AXI
+  registers) and transition (4 pins, up to 341.6 ps at SS). Both come from the ECO's last round, which
+  routes every net again after its repairs. The stage `make pdcch_decoder-eco-final` repairs them on the
+  routed database (43 hold buffers, 5 buffers for transition) and routes only those nets. Sign-off's
+  slack and electrical checks alone pass on its result; the whole sign-off has not run on it.
+- Top drc: S7's 4,680 M4.W.3 and 49 V4/V5 markers are fixed in the engine's via stage and the abstract,
+  and T11 routed with no marker, but no sign-off drc has run since S7. The static drop now passes
+  (1.65% / 1.92%, sign-off's ir check alone on the variant final).
+- Flat timing across both levels: setup -1.5 ps at SS in func at one top endpoint of the DCI collector,
+  which the top's own sign-off timing reads at +8.3 ps; the cause of the difference is open. The clock
+  check passes on T11 (skew 47.1 ps, tap spread 9.6 ps, insertion 500.4 ps), as do scan shift and both
+  shares, all on the netlists of partial sign-off runs.
+- `make signoff` has not yet run from a clean checkout; S7, S8 and S9 ran on the build folder's results.
+  In a clean clone the engine's stages up to its routed GDS gave databases identical to E9's base run
+  (the same checksums at every stage).
 - The engine's ECO (E9, signed off in S6 and S8) was made before the ECO set the barred cells, and holds
   31 HB4xp67 hold buffers; its make rule keeps the new ECO options off, and a rebuild gave E9 again
   (same netlist and database, SPEF differing only in its date line).
@@ -107,6 +108,8 @@ Other targets:
     make polar_engine-eco        # engine to GDS with its ECO stage
     make polar_engine-final      # engine's ECO database with its register-file vias redrawn, and its GDS
     make pdcch_decoder-final     # top to GDS on the engine's views
+    make pdcch_decoder-eco       # top's ECO rounds on the routed database
+    make pdcch_decoder-eco-final # repairs on the ECO's routed database, which sign-off reads
     make handoff                 # top's GDS, LEF, Liberty, netlist, SPEF and SDC in build/handoff
     make pictures                # layout pictures of both levels under runs/
     python3 model/gen_cases.py   # regenerate tests/cases from the model

@@ -32,13 +32,15 @@ A missing input, a tool that is not installed, a crash or a time-out is a failur
      - under 8% of cell area per level
      - stand-in engine with 16 hold buffers: 10.0%
    * - ``clock_insertion``
-     - sign-off netlists and SS parasitics of both levels, ``constraints/pdcch_decoder.sdc``
-     - insertion 595 ps, skew 100 ps, taps 15 ps
+     - sign-off netlists and SS parasitics of both levels, the constraints and Liberty files of the top's
+       sign-off
+     - insertion 595 ps, skew 100 ps, taps 15 ps, every flop clocked
      - stand-in top with one tap behind three buffers: skew 136.5 ps, taps 101.4 ps
    * - ``flat_timing``
      - as ``clock_insertion``, SS and FF
-     - no negative setup or hold slack
-     - stand-in top with 120 inverters between two flops: setup -2,206 ps
+     - no negative setup or hold slack, every flop clocked
+     - stand-in top with 120 inverters between two flops: setup -2,206 ps; T11 with the stock Liberty
+       files: flops without a clock in scan shift
    * - ``scan_shift``
      - sign-off netlists of both levels, ASAP7 cell models
      - every chain intact, every scan flop on a chain
@@ -85,10 +87,32 @@ Cells are counted without taps, end caps, fill and decap. ``slvt_share`` counts 
 names ``hold<N>``, over the area of all counted cells.
 
 ``clock_insertion`` and ``flat_timing`` read each level's ``layout/final.v`` and
-``parasitics/<corner>.spef`` from its sign-off output folder, link ``pdcch_decoder``, read the engine's
-SPEF once per instance with ``-path``, and read the top's SDC with ``SIGNOFF_SDC_MODE`` set. Every session
-holds one mode at one corner, because a session with several corners mixes their generated-clock
-latencies. The clock figures are taken in ``func`` at SS over the flop clock pins of both levels:
+``parasitics/<corner>.spef`` from its sign-off output folder, link ``pdcch_decoder``, and read the engine's
+SPEF once per instance with ``-path``. Every session holds one mode at one corner, because a session with
+several corners mixes their generated-clock latencies. Two inputs come from the top's sign-off run, so
+that the engines' model is the only difference between the flat session and the top's own timing:
+
+* The constraints are those that sign-off timed at the mode and corner, ``timing/<mode>/<corner>/effective.sdc``
+  (in ns; the session reads them in ns and reports in ps). Their port delays count from the register that
+  sign-off chose at the mean clock arrival of the top's registers. The project's SDC, read in a flat
+  session, would choose among the registers of both levels, whose mean is later (449.5 against 438.9 ps
+  for ``core_clk`` at SS on T11), and so time the ports against another budget than the one the top is
+  signed off with. That choice alone gave the -1.5 ps at ``u_dci_collector.ended_count_plus_one[8]`` on
+  T11 (input ``dci_ready``, 55% budget): with sign-off's constraints the same session reads +8.3 ps, as
+  the top's sign-off does. ``--sdc`` names one SDC for every session instead (the stand-in cases use it).
+* The Liberty files are those sign-off read: its copies under ``liberty/`` where it made one (the
+  sequential libraries, whose clock gates it reads without the ``when`` conditions of the CLK-to-GCLK
+  arcs), else the stock files. With the stock files OpenSTA passes no clock through a gate with SE held at
+  1 and ENA unknown, so on T11 2,260 of 55,911 flops had no clock in scan shift at SS and FF (among them
+  the AXI reset synchronizer and the result FIFO), and the check, which then skipped pins without an
+  arrival, did not time them. A flop clock pin that no clock reaches now fails both checks. On T11 with
+  the stock files (a copy of the sign-off folder without ``liberty/``), ``flat_timing`` fails: the
+  scan-shift session at FF counts the 2,260 flops, and the one at SS stops because the reference register
+  of the port delays has no clock.
+
+Each session also prints the mean arrival of each clock over the registers of both levels and the arrival
+at the reference registers of the port delays, for the integration notes (interface specification,
+section "Clocks and the AXI phase"). The clock figures are taken in ``func`` at SS over the flop clock pins of both levels:
 
 * insertion is the late arrival at the engines' flops;
 * skew is the spread of the arrivals, each the midpoint of early and late, so that OCV is not counted

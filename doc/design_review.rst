@@ -108,7 +108,7 @@ added DR-16 to DR-21.
      - Port budgets count from the mean arrival at the port registers, which integration must know.
      - medium
      - The integration notes give the mean arrival of each clock at the port registers.
-     - integration notes, from the flat timing run
+     - interface specification, section "Port timing and clock arrival", from the flat timing check
    * - DR-16
      - Requests spaced one every two cycles to one engine can come back as eight returns in eight
        consecutive cycles after an upstream stall, which the engine's write port cannot take.

@@ -154,6 +154,84 @@ gate passes a pulse (enabled edges). An input therefore has two core cycles to a
 
 There is no asynchronous functional crossing. The two resets are the only asynchronous inputs.
 
+Port timing and clock arrival
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outside of the block takes a share of the clock period at each port, and the block the rest:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - ports
+     - outside share
+     - of
+   * - ``llr_rsp_*`` in, ``llr_req_*`` out
+     - 45%
+     - the core period
+   * - ``dci_ready`` in, ``dci_valid``, ``dci_last``, ``dci_data`` out
+     - 55%
+     - the core period
+   * - ``axi_*``
+     - 50%
+     - the AXI period (two core periods)
+   * - ``axi_aclken`` in, ``scan_*`` in and out
+     - 50%
+     - the core period
+   * - every port in scan shift
+     - 50%
+     - the scan period
+
+Each share counts from the clock's mean arrival at the top's registers, not from the ``clk`` pin, so the
+system balances its clock to that mean. The block's sign-off times the ports from the register nearest that
+mean at each corner. The arrivals below are the midpoints of early and late arrival with the 5% derates,
+from the flat timing check on run T11 (variant ``final``) with the outputs of its sign-off S11, which
+reads the sign-off's constraints and both levels' extracted parasitics:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 22 22 24
+
+   * - clock
+     - corner
+     - reference register of the port budgets
+     - mean over the registers of both levels
+     - reference register
+   * - ``core_clk`` (functional)
+     - SS
+     - 438.9 ps
+     - 449.5 ps
+     - a control-register byte of the register port
+   * - ``core_clk`` (functional)
+     - FF
+     - 275.8 ps
+     - 287.1 ps
+     - a divider register of the CCE demapper
+   * - AXI clock
+     - SS
+     - 426.5 ps
+     - 426.5 ps
+     - an address register of the AXI slave
+   * - AXI clock
+     - FF
+     - 268.4 ps
+     - 268.4 ps
+     - a write-data register of the AXI slave
+   * - ``scan_clk`` (scan shift)
+     - SS
+     - 438.6 ps
+     - 449.5 ps
+     - a control-register byte of the register port
+   * - ``scan_clk`` (scan shift)
+     - FF
+     - 275.6 ps
+     - 287.1 ps
+     - a pointer register of the result FIFO
+
+The engines' flops are about 11 ps later on average than the top's registers (the plan allows 20 ps
+between the two means), so a system that balanced to the mean of both levels would give the ports about
+11 ps less than their share.
+
 Resets
 ------
 

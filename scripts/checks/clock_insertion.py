@@ -1,6 +1,6 @@
 import argparse
 
-from common import ENGINE_SIGNOFF, ROOT, TOP_SIGNOFF, figure, finish, flat_session
+from common import ENGINE_SIGNOFF, TOP_SIGNOFF, figure, finish, flat_session
 
 NAME = "clock_insertion"
 INSERTION_LIMIT = 595.0
@@ -10,7 +10,7 @@ TAP_LIMIT = 15.0
 parser = argparse.ArgumentParser()
 parser.add_argument("--engine", default=ENGINE_SIGNOFF, help="sign-off output folder of polar_engine")
 parser.add_argument("--top", default=TOP_SIGNOFF, help="sign-off output folder of pdcch_decoder")
-parser.add_argument("--sdc", default=f"{ROOT}/constraints/pdcch_decoder.sdc")
+parser.add_argument("--sdc", help="one SDC for every session instead of the top's sign-off constraints")
 args = parser.parse_args()
 
 session = flat_session(NAME, args.engine, args.top, args.sdc, "func", "SS")
@@ -22,6 +22,9 @@ spread = max(taps.values()) - min(taps.values())
 figure("clock_insertion_ps", f"{session['engine_insertion']:.1f}")
 figure("clock_skew_ps", f"{session['skew']:.1f}")
 figure("tap_spread_ps", f"{spread:.1f}")
+# A flop that no clock reaches has no arrival, so the skew would leave it out unseen
+if session["unclocked"]:
+    finish(NAME, False, f"{session['unclocked']:.0f} flop clock pins that no clock reaches, func at SS")
 summary = (f"insertion {session['engine_insertion']:.1f} ps to engine flops (limit {INSERTION_LIMIT:.0f}), "
            f"skew {session['skew']:.1f} ps over {session['registers']:.0f} flops (limit {SKEW_LIMIT:.0f}), "
            f"tap spread {spread:.1f} ps (limit {TAP_LIMIT:.0f}), func at SS")

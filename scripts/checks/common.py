@@ -86,8 +86,13 @@ def result_fields(name, text, tag="RESULT"):
     fail(name, f"no {tag} line from the simulation")
 
 
-def liberty(corner):
-    """Liberty files of every Vt flavour in use, and the register files, at one corner (SS or FF)."""
+def liberty(corner, signoff=None):
+    """Liberty files of every Vt flavour in use, and the register files, at one corner (SS or FF). With a sign-off
+    output folder, a file of which that run kept its own copy under liberty/ is read from there, as sign-off
+    timed it: its copies of the sequential libraries have the clock gates' CLK-to-GCLK arcs without their
+    'when' conditions. With the stock files, OpenSTA propagates no clock through a gate whose SE is held at 1
+    and whose ENA is unknown, so in scan shift the registers behind those gates had no clock (2,260 of 55,911
+    at SS and at FF on T11)."""
     folder = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lib/NLDM")
     files = []
     for vt in ("RVT", "LVT", "SLVT"):
@@ -95,40 +100,57 @@ def liberty(corner):
             files.append(os.path.join(folder, f"asap7sc7p5t_{group}_{vt}_{corner}_nldm_{date}.lib.gz"))
         files.append(os.path.join(folder, f"asap7sc7p5t_SEQ_{vt}_{corner}_nldm_220123.lib"))
     files += [os.path.join(folder, "fakeregfile_64x64.lib"), os.path.join(folder, "fakeregfile_128x64.lib")]
+    if signoff:
+        copies = [os.path.join(signoff, "liberty", os.path.realpath(path).lstrip("/")) for path in files]
+        files = [copy if os.path.exists(copy) else path for copy, path in zip(copies, files)]
     return files
 
 
-def flat_inputs(name, engine, top, sdc, corner):
-    """Netlists and SPEF of both levels from their sign-off output folders, checked to exist."""
+def port_constraints(top, sdc, mode, corner):
+    """The SDC of a flat session: the one named, or else the constraints that the top's sign-off timed at this
+    mode and corner (timing/MODE/CORNER/effective.sdc), whose port delays count from the register that sign-off
+    chose at the top's mean clock arrival. With the engines' flops in the session, the project's SDC would
+    choose its reference among all registers of both levels, and so time the ports against another contract."""
+    return sdc or os.path.join(top, "timing", mode, corner, "effective.sdc")
+
+
+def flat_inputs(name, engine, top, sdc, mode, corner):
+    """Netlists, SPEF and constraints of both levels from their sign-off output folders, checked to exist."""
     inputs = {
         "CHECK_ENGINE_NETLIST": os.path.join(engine, "layout/final.v"),
         "CHECK_TOP_NETLIST": os.path.join(top, "layout/final.v"),
         "CHECK_ENGINE_SPEF": os.path.join(engine, f"parasitics/{corner}.spef"),
         "CHECK_TOP_SPEF": os.path.join(top, f"parasitics/{corner}.spef"),
-        "CHECK_SDC": sdc,
+        "CHECK_SDC": port_constraints(top, sdc, mode, corner),
     }
-    require(name, *inputs.values(), *liberty(corner))
+    # Sign-off writes the constraints it timed in ns; an SDC of the project's is in ps, the library's unit
+    inputs["CHECK_SDC_TIME_UNIT"] = "ps" if sdc else "ns"
+    require(name, *[path for key, path in inputs.items() if key != "CHECK_SDC_TIME_UNIT"], *liberty(corner, top))
     return inputs
 
 
 def flat_session(name, engine, top, sdc, mode, corner, timeout=3600):
     """One sta session on both routed levels at one mode and corner."""
-    inputs = flat_inputs(name, engine, top, sdc, corner)
-    libraries = liberty(corner)
+    inputs = flat_inputs(name, engine, top, sdc, mode, corner)
+    libraries = liberty(corner, top)
     environment = dict(os.environ, CHECK_MODE=mode, CHECK_CORNER=corner, CHECK_LIBERTY=" ".join(libraries), **inputs)
     log = os.path.join(work_folder(name), f"{mode}_{corner}.log")
     command = ["sta", "-no_init", "-no_splash", "-exit", os.path.join(ROOT, "scripts/checks/flat_session.tcl")]
     code, text = run(name, command, log, timeout, env=environment)
 
-    found = {"taps": {}}
+    found = {"taps": {}, "means": {}, "references": {}}
     for line in text.splitlines():
         words = line.split()
+        if line.startswith("MEAN ") and len(words) == 3:
+            found["means"][words[1]] = float(words[2])
+        elif line.startswith("REFERENCE ") and len(words) == 3:
+            found["references"][words[1]] = float(words[2])
         if line.startswith(("SLACK ", "CLOCK ")):
             found.update({words[i]: float(words[i + 1]) for i in range(1, len(words) - 1, 2)})
         elif line.startswith("TAP ") and len(words) == 3:
             found["taps"][words[1]] = float(words[2])
         elif line.startswith("Found ") and "unannotated drivers" in line and "partially" not in line:
             found["unannotated"] = int(words[1])
-    if code != 0 or "setup_wns" not in found or "unannotated" not in found:
+    if code != 0 or "setup_wns" not in found or "unannotated" not in found or "unclocked" not in found:
         fail(name, f"sta session {mode} {corner} did not finish, see {os.path.relpath(log, ROOT)}")
     return found

@@ -21,7 +21,40 @@ foreach engine $engines {
 set ::SIGNOFF_SDC_MODE $::env(CHECK_MODE)
 set ::env(SIGNOFF_SDC_MODE) $::env(CHECK_MODE)
 set ::clock_tree_built 1
+# The SDC's unit of time (sign-off's effective SDC is in ns); the session reports in ps, the library's unit
+set_cmd_units -time $::env(CHECK_SDC_TIME_UNIT) -capacitance fF
 read_sdc $::env(CHECK_SDC)
+set_cmd_units -time ps -capacitance fF
+
+# PORT REFERENCE
+# The port delays count from the register that the top's sign-off chose at the top's mean clock arrival (its
+# effective SDC names it with -reference_pin). For the integration notes, the session prints that register's
+# arrival here and the mean over every register clock pin of both levels that this session sees.
+source /opt/signoff/sdc.tcl
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  if {[catch {mean_clock_arrival $name} mean]} {
+    puts "ERROR mean arrival of $name: $mean"
+    exit 1
+  }
+  puts [format "MEAN %s %.1f" $name $mean]
+}
+set handle [open $::env(CHECK_SDC)]
+set constraints [read $handle]
+close $handle
+set references [lsort -unique [regexp -all -inline -- {-reference_pin \[get_pins \{[^\}]*\}\]} $constraints]]
+foreach reference $references {
+  regexp {\{([^\}]*)\}} $reference -> pin_name
+  set pin [get_pins $pin_name]
+  set late [get_property $pin arrival_max_rise]
+  set early [get_property $pin arrival_min_rise]
+  if {$late eq "" || $early eq "" || ![string is double $late] || ![string is double $early]
+      || abs($late) > 1e6 || abs($early) > 1e6} {
+    puts "ERROR no clock arrival at the reference register $pin_name (late '$late', early '$early')"
+    exit 1
+  }
+  puts [format "REFERENCE %s %.1f" $pin_name [expr {($late + $early) / 2.0}]]
+}
 
 # SLACK
 # Times are in the library unit, ps for ASAP7
@@ -40,6 +73,7 @@ report_checks -path_delay min -format end -group_path_count 5
 # Flop clock pins only: the SRAM clock pins are tapped early on purpose. Skew and taps use the midpoint of the
 # early and late arrival, insertion the late one.
 set registers 0
+set unclocked 0
 set engine_insertion 0
 set earliest 1e9
 set latest -1e9
@@ -50,9 +84,12 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
   }
   set late [get_property $pin arrival_max_rise]
   set early [get_property $pin arrival_min_rise]
-  # A pin that no clock of the mode reaches reads an infinite arrival (scan shift: the engines' core_clk
-  # flops under scan_clk), which is not a register of this clock
+  # A pin that no clock of the mode reaches reads an infinite arrival: its register is not timed, and the
+  # checks fail on it
   if {$late eq "" || $early eq "" || abs($late) > 1e6 || abs($early) > 1e6} {
+    if {[incr unclocked] <= 10} {
+      puts "UNCLOCKED [get_full_name $pin]"
+    }
     continue
   }
   incr registers
@@ -63,8 +100,8 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
     set engine_insertion [expr {max($engine_insertion, $late)}]
   }
 }
-puts [format "CLOCK registers %d engine_insertion %.1f skew %.1f" $registers $engine_insertion \
-        [expr {$latest - $earliest}]]
+puts [format "CLOCK registers %d unclocked %d engine_insertion %.1f skew %.1f" $registers $unclocked \
+        $engine_insertion [expr {$latest - $earliest}]]
 
 # The tap is the engine's clk pin; its arrival is read at the loads of that net inside the engine
 foreach engine $engines {

@@ -176,25 +176,37 @@ def verilog_with_buses(module):
     return text
 
 
-SDC = """set sdc_mode func
-if {[info exists ::env(SIGNOFF_SDC_MODE)]} {
+# The case SDC in ps, the library's unit; sign-off writes the constraints it timed in ns
+SDC_TEMPLATE = """set sdc_mode func
+if {{[info exists ::env(SIGNOFF_SDC_MODE)]}} {{
   set sdc_mode $::env(SIGNOFF_SDC_MODE)
-}
-if {$sdc_mode eq "scan_shift"} {
-  create_clock -name scan_clk -period 10000 [get_ports clk]
+}}
+if {{$sdc_mode eq "scan_shift"}} {{
+  create_clock -name scan_clk -period {scan_period} [get_ports clk]
   set_case_analysis 1 [get_ports scan_en]
   set_case_analysis 1 [get_ports scan_mode]
-} else {
-  create_clock -name core_clk -period 1017.25 [get_ports clk]
-}
-set_clock_uncertainty -setup 30 [all_clocks]
-set_clock_uncertainty -hold 10 [all_clocks]
+}} else {{
+  create_clock -name core_clk -period {core_period} [get_ports clk]
+}}
+set_clock_uncertainty -setup {setup_uncertainty} [all_clocks]
+set_clock_uncertainty -hold {hold_uncertainty} [all_clocks]
 set_propagated_clock [all_clocks]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
-set_input_delay 250 -clock [all_clocks] [delete_from_list [all_inputs] [get_ports clk]]
-set_output_delay 250 -clock [all_clocks] [all_outputs]
+set_input_delay {port_delay} -clock [all_clocks] [delete_from_list [all_inputs] [get_ports clk]]
+set_output_delay {port_delay} -clock [all_clocks] [all_outputs]
 """
+
+
+def case_sdc(unit):
+    """The case SDC with its times in ps or ns."""
+    scale = {"ps": 1.0, "ns": 1e-3}[unit]
+    times = {"scan_period": 10000, "core_period": 1017.25, "setup_uncertainty": 30, "hold_uncertainty": 10,
+             "port_delay": 250}
+    return SDC_TEMPLATE.format(**{key: f"{value * scale:g}" for key, value in times.items()})
+
+
+SDC = case_sdc("ps")
 
 ODB_TCL = """read_lef $::env(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
@@ -223,6 +235,14 @@ for variant in ("good", "bad"):
                 handle.write(module.spef(cell_outputs))
     with open(os.path.join(args.out, variant, "case.sdc"), "w") as handle:
         handle.write(SDC)
+    # Sign-off keeps the constraints it timed as timing/MODE/CORNER/effective.sdc, in ns, which the flat checks
+    # read when no --sdc is given; the stand-in's are the case SDC in ns, which reads the mode from the environment
+    for mode in ("func", "scan_shift"):
+        for corner in ("SS", "FF"):
+            folder = os.path.join(args.out, variant, "pdcch_decoder", "timing", mode, corner)
+            os.makedirs(folder, exist_ok=True)
+            with open(os.path.join(folder, "effective.sdc"), "w") as handle:
+                handle.write(case_sdc("ns"))
 
     odb_script = os.path.join(args.out, variant, "make_odb.tcl")
     with open(odb_script, "w") as handle:

@@ -350,7 +350,27 @@ clock tree. A dash means the stage did not produce the figure.
      - \-
      - 1,507, 1,153, 1,140, 33, 5, 5, 0 (343 nets); routing check passes
      - static drop 1.65% / 1.92%; clock_insertion, scan_shift and both shares pass; flat setup -1.5 ps at SS; drc and the whole sign-off not run
+   * - S10
+     - pdcch_decoder
+     - whole sign-off of T11 variant final; one routing session killed for memory while project checks ran beside it
+     - 6986ae9
+     - +8.3 (SS, func)
+     - 0
+     - +5.0 (FF, scan shift)
+     - \-
+     - 0 beyond stock rules
+     - SIGNOFF FAIL on the killed session only (28 passed); not a result of the design
+   * - S11
+     - pdcch_decoder
+     - whole sign-off of T11 variant final, run again alone
+     - 6986ae9
+     - +8.3 (SS, func)
+     - 0
+     - +5.0 (FF, scan shift)
+     - \-
+     - 0 beyond stock rules (374 of 1,870 windows)
+     - SIGNOFF PASS, 29 checks; drop 1.65% / 1.92%; 395.5 mW; flat timing +8.3 / +5.0 ps on its outputs
 
 Records: ``engine_first_synthesis.rst`` (E1 to E5), ``top_first_placement.rst`` (T1, T2), ``mutants_first.rst`` (M1),
 ``mutants_second.rst`` (M2), ``engine_first_route.rst`` (E6, S1), ``top_first_route.rst`` (T3, T4),
-``second_pass.rst`` (E8, S4, T5), ``third_pass.rst`` (E9, S5, S6, T5 trials, T6), ``fourth_pass.rst`` (T7, S7, T8), ``fifth_pass.rst`` (S8, T9, T10), ``sixth_pass.rst`` (T11, S9, T11 final).
+``second_pass.rst`` (E8, S4, T5), ``third_pass.rst`` (E9, S5, S6, T5 trials, T6), ``fourth_pass.rst`` (T7, S7, T8), ``fifth_pass.rst`` (S8, T9, T10), ``sixth_pass.rst`` (T11, S9, T11 final), ``seventh_pass.rst`` (S10, S11, flat timing).

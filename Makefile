@@ -5,7 +5,8 @@ NUM_CORES ?= 8
 # no scan twin, and the scan flops and clock gates are placed by our own scripts only.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
+# The flow's own Makefile is not safe to run in parallel, so it runs with one job under any make -j
+ORFS = $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
 
 ENGINE = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/polar_engine/config.mk WORK_HOME=$(CURDIR)/build/polar_engine
 TOP    = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/pdcch_decoder/config.mk WORK_HOME=$(CURDIR)/build/pdcch_decoder
@@ -90,7 +91,10 @@ include mk/ci.mk
 
 # The test command of the README: function at both levels, the model, the project's RTL checks, the engine
 # placed and held to its floorplan targets, and the early sign-off of both levels' constraints
-ci: ci-model ci-function ci-checks polar_engine-check polar_engine-early
+# The independent parts run side by side: the engine's flow to placement (8 threads) beside sign-off's
+# function checks (CI_JOBS jobs), the model and the RTL checks; the top's early run needs the placed engine.
+ci:
+	$(MAKE) -j 4 --output-sync=target ci-model ci-function ci-checks polar_engine-check polar_engine-early
 	$(MAKE) pdcch_decoder-early VIEWS_SOURCE=3_place
 
 # ENGINE VIEWS

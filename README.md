@@ -95,7 +95,9 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the lock, design, testbench and coverage checks of `signoff` at both levels (mutants at the
 top), the model's self-checks, the RTL checks, the engine flow through placement with its floorplan
-check, and `signoff run --early` on each level.
+check, and `signoff run --early` on each level. The engine's flow runs beside sign-off's checks, the
+model and the RTL checks (`make -j 4`; `CI_JOBS`, 6 by default, sets sign-off's jobs), since they share
+no file.
 
 Other targets:
 

@@ -152,3 +152,52 @@ Layout checks on S11's outputs
 
 The integration notes (interface specification, section "Port timing and clock arrival") take their
 arrivals from the same flat run.
+
+More drc draws
+--------------
+
+Sign-off's drc check runs the deck on a fifth of the die's 10 um windows (374 of 1,870), drawn by its seed.
+Two more draws ran on the same variant with ``signoff run signoff/pdcch_decoder.toml --only drc --seed N
+-j 6``, each in its own output folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - result
+     - markers in stock rules (not judged)
+     - time
+   * - S11 (default seed)
+     - PASS, 0 markers beyond the stock rules
+     - 868,222
+     - 2,112 s at 12 jobs
+   * - seed 1
+     - PASS, 0 markers beyond the stock rules
+     - 881,477
+     - 3,446 s at 6 jobs
+   * - seed 2
+     - PASS, 0 markers beyond the stock rules
+     - 886,086
+     - 3,129 s at 6 jobs
+
+How far the draws overlap was not measured: the window files do not show their place in the die, so the
+share of the die that the draws cover together is not known; it is at most 3 x 374 of 1,870 windows.
+
+Clean checkout
+--------------
+
+``make signoff`` started at 3da7efc in a fresh clone under the build cache, with nothing built but the
+engine's base run of the previous pass (itself identical to E9's base at every stage):
+
+* Engine ECO, via stage and views: netlists, DEF, abstract and the three Liberty views identical to the
+  ones the top was signed off with; both GDS files identical once their date records are left out.
+* Engine sign-off in the clone: SIGNOFF PASS, 26 checks (lock has nothing to compare in a clone outside
+  the project's home, so 26 of S8's 27).
+* Top: every database from synthesis to ``6_final.odb`` identical to T11's (floorplan, placement, clock
+  tree, global route, detailed route after the same 15 iterations and marker counts, fill), as are the
+  final DEF and netlist; the GDS is identical once its date records are left out, and the synthesized
+  netlist differs only in the source paths of its attributes.
+* Top ECO: rounds 0 to 3 wrote databases identical to T11's. The chain was stopped in round 4 (hold at 20
+  ps with every net routed again, about 70 minutes) for the end of the working session, so the ECO's
+  end, the stage eco-final, the top's sign-off and the layout checks have not yet run from the clean
+  checkout. ``make signoff`` in the clone goes on from round 4.

@@ -57,12 +57,16 @@ outputs: flat timing (setup +8.3 ps, hold +5.0 ps), clock insertion (500.4 ps, s
 Open, each with its reason:
 
 - `make signoff` has not yet run to its end from a clean checkout; S8 and S11 ran on the build folder's
-  results. In a clean clone the engine's stages up to its routed GDS gave databases identical to E9's
-  base run (the same checksums at every stage); the whole chain takes about 8 hours, more than one
-  working session, and was started again at 3da7efc.
-- Sign-off's drc check ran its deck on 374 of the top's 1,870 windows (its own sample); the other
-  windows were not checked. 868,222 markers lie in 19 rules that stock blocks break too and are not
-  judged.
+  results. In a clone at 3da7efc it rebuilt the engine to its final GDS and views with the same
+  databases as the signed-off ones (GDS equal but for date records), signed the engine off (SIGNOFF
+  PASS), and rebuilt the top from synthesis to its GDS and through four ECO rounds with databases
+  identical to T11's. It was stopped in the ECO's last round for the end of the working session (the
+  whole chain takes about 8 hours); the top's ECO end, eco-final stage, sign-off and layout checks have
+  not run from the clean checkout (runs/seventh_pass.rst).
+- Sign-off's drc check runs its deck on 374 of the top's 1,870 windows (its own sample). S11's draw and
+  two more (`--seed 1`, `--seed 2`) found no marker beyond the rules that stock blocks break; how far the
+  draws overlap is not known, so some windows have not been checked. The markers in those 19 stock rules
+  (868,222 in S11's draw) are not judged.
 - The top's setup margin is thin: +8.3 ps at SS on `dci_ready` into the DCI collector's counters
   (55% outside budget), and the hold margin +5.0 ps at FF in scan shift on `axi_wdata` into the AXI
   registers.

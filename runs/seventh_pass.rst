@@ -182,6 +182,7 @@ Two more draws ran on the same variant with ``signoff run signoff/pdcch_decoder.
 
 How far the draws overlap was not measured: the window files do not show their place in the die, so the
 share of the die that the draws cover together is not known; it is at most 3 x 374 of 1,870 windows.
+The eighth pass reads the windows' places from their vias: these three draws cover 782.
 
 Clean checkout
 --------------
@@ -200,4 +201,5 @@ engine's base run of the previous pass (itself identical to E9's base at every s
 * Top ECO: rounds 0 to 3 wrote databases identical to T11's. The chain was stopped in round 4 (hold at 20
   ps with every net routed again, about 70 minutes) for the end of the working session, so the ECO's
   end, the stage eco-final, the top's sign-off and the layout checks have not yet run from the clean
-  checkout. ``make signoff`` in the clone goes on from round 4.
+  checkout. The ECO is one make rule, so ``make signoff`` in the clone runs it again from round 0 (the
+  first four rounds take about four minutes); its run is recorded in the eighth pass.

@@ -1,6 +1,59 @@
 Eighth pass: make signoff from a clean checkout, and more drc draws
 ===================================================================
 
+S12: make signoff from a clean checkout
+---------------------------------------
+
+The clone made at 3da7efc in the seventh pass, with its ``make signoff`` stopped in the top ECO's last
+round, was brought to 7f26f43 (``git pull``; the Makefile changed only in the CI target and in running
+the flow's Makefile with one job), and ``make signoff`` was run there again to its end, alone on the
+machine but for drc draws of the section below (at most 7 of 15 cores, none beside the top's
+sign-off). Make found the engine's databases, the engine's views and the top's base run up to date
+from the first start, and ran:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time
+     - result
+   * - engine sign-off (``signoff run signoff/polar_engine.toml -j 8 --record``)
+     - 16 min
+     - **SIGNOFF PASS polar_engine, 26 checks**; lock N/A (a clone outside the project's home has no
+       lock to compare)
+   * - top ECO, rounds 0 to 4, report and GDS
+     - 4 min for rounds 0 to 3, 95 min for round 4 (every net routed again, 12,613 markers to 0), 6 min
+       for report and GDS
+     - every round's database, the final database, DEF and netlist identical to T11's variant ``eco``;
+       SPEF equal but for its date line; GDS equal once its date records are left out
+   * - stage eco-final, report and GDS
+     - 66 min, 6 min
+     - database, DEF and netlist identical to T11's variant ``final``, which S11 signed off; SPEF equal
+       but for its date line; GDS equal once its date records are left out
+   * - top sign-off (``signoff run signoff/pdcch_decoder.toml -j 8 --record``)
+     - 44 min
+     - **SIGNOFF PASS pdcch_decoder, 28 checks**; lock N/A as above; ``levels`` reads the engine's
+       sign-off of this run
+   * - ``make -k checks-layout``
+     - 13 min
+     - every check PASS with S11's figures: flat setup +8.3 ps, hold +5.0 ps; insertion 500.4 ps, skew
+       47.1 ps, tap spread 9.6 ps; 18 of 18 chains; SLVT 13.3% and 9.5%; hold buffers 1.32% and 4.44%
+
+``make signoff`` ended with status 0 after 4 h 10 min (15:24 to 19:34), at the default 8 threads. Both
+sign-offs wrote their figures to the clone's ``runs/signoff.csv``, and the file stayed equal to the
+committed one: every recorded figure of S8 and S11 came again (top setup +8.294 ps, hold +4.952 ps,
+395.46 mW, 387,991 um of wire; engine setup +26.4 ps, hold +8.8 ps). The top's drc ran on the same 374
+windows as S11 (same GDS and seed: 868,222 stock markers, none beyond). Databases were compared by
+MD5, GDS files by ``scripts/compare_gds.py`` (record by record, BGNLIB and BGNSTR dates left out; seen
+to report a difference between the variants ``eco`` and ``final``). Excerpt:
+``excerpts/make_signoff_clean_S12.txt``.
+
+Together with the seventh pass (the engine from its base run to GDS and views, and the top from
+synthesis to its routed base, each identical to E9 and T11), every result that sign-off reads has now
+been rebuilt from committed files. The engine's base run in the clone was not built in it but taken
+from the clean checkout of an earlier pass, where it had come out identical to E9's base at every
+stage.
+
 More drc draws
 --------------
 

@@ -370,7 +370,17 @@ clock tree. A dash means the stage did not produce the figure.
      - \-
      - 0 beyond stock rules (374 of 1,870 windows)
      - SIGNOFF PASS, 29 checks; drop 1.65% / 1.92%; 395.5 mW; flat timing +8.3 / +5.0 ps on its outputs
+   * - S12
+     - both
+     - ``make signoff`` in a clone at 7f26f43: top ECO and eco-final rebuilt, both sign-offs, layout checks
+     - 7f26f43
+     - +8.3 (SS, func)
+     - 0
+     - +5.0 (FF, scan shift)
+     - \-
+     - 0 beyond stock rules (S11's windows)
+     - SIGNOFF PASS at both levels (26 and 28 checks, lock N/A in a clone); databases identical to T11's; every layout check passes with S11's figures
 
 Records: ``engine_first_synthesis.rst`` (E1 to E5), ``top_first_placement.rst`` (T1, T2), ``mutants_first.rst`` (M1),
 ``mutants_second.rst`` (M2), ``engine_first_route.rst`` (E6, S1), ``top_first_route.rst`` (T3, T4),
-``second_pass.rst`` (E8, S4, T5), ``third_pass.rst`` (E9, S5, S6, T5 trials, T6), ``fourth_pass.rst`` (T7, S7, T8), ``fifth_pass.rst`` (S8, T9, T10), ``sixth_pass.rst`` (T11, S9, T11 final), ``seventh_pass.rst`` (S10, S11, flat timing).
+``second_pass.rst`` (E8, S4, T5), ``third_pass.rst`` (E9, S5, S6, T5 trials, T6), ``fourth_pass.rst`` (T7, S7, T8), ``fifth_pass.rst`` (S8, T9, T10), ``sixth_pass.rst`` (T11, S9, T11 final), ``seventh_pass.rst`` (S10, S11, flat timing), ``eighth_pass.rst`` (S12, drc draws).

@@ -15,15 +15,16 @@ Both levels are signed off. The top: SIGNOFF PASS with all 29 checks (run S11 on
 setup +8.3 ps at SS, hold +5.0 ps at FF, no DRC marker beyond the rules that stock blocks break, static
 drop 1.65% / 1.92%). The engine: SIGNOFF PASS with all 27 checks (run S8 on E9; static drop 0.30%). The
 project's own layout checks pass on S11's outputs: flat timing across both levels, clock insertion,
-scan shift and both shares. `make signoff` has not yet run to its end from a clean checkout; what stays
-open is listed under Status.
+scan shift and both shares. `make signoff` ran to its end in a clean checkout at 7f26f43 (S12): it
+rebuilt both levels to the same databases, signed both off (SIGNOFF PASS) and passed every layout check
+with the same figures. What stays open is listed under Status.
 
 ## Targets and results
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | core clock, engine | 983.04 MHz (1017.25 ps) | setup +26.4 ps, hold +8.8 ps at sign-off, both modes, SS and FF | S8 (as S6), 06ef05b |
-| core clock, top | 983.04 MHz | setup +8.3 ps, hold +5.0 ps at sign-off, both modes, SS, TT and FF | S11 on T11 variant final (built at f8eb9af) |
+| core clock, top | 983.04 MHz | setup +8.3 ps, hold +5.0 ps at sign-off, both modes, SS, TT and FF | S11 on T11 variant final (built at f8eb9af); S12 from a clean checkout at 7f26f43 |
 | decode cycles, N = 512, K = 164 | at most 1,800 | 1,624 | testbench workload run, b79fa31 |
 | slot cycles, 80 decodings | at most 18,500 | 14,491 (17,822 with every return at 40 cycles) | testbench workload run, b79fa31 |
 | engine cells | 42,000 (planned 21,000) | 55,359 synthesized | S6 |
@@ -52,21 +53,18 @@ self-checking testbench with all twelve runs passing (engine mutants 27 of 30 si
 signed off (S6, and S8 after its via stage), the top from synthesis (T11) through its ECO and repair
 stage to GDS and signed off (S11, runs/seventh_pass.rst), and the project's layout checks on S11's
 outputs: flat timing (setup +8.3 ps, hold +5.0 ps), clock insertion (500.4 ps, skew 47.1 ps, tap spread
-9.6 ps), scan shift (18 of 18 chains intact), SLVT share and hold-buffer share.
+9.6 ps), scan shift (18 of 18 chains intact), SLVT share and hold-buffer share, and `make signoff` in a
+clean checkout (S12 at 7f26f43, runs/eighth_pass.rst: both levels SIGNOFF PASS, databases identical to
+the signed-off ones, every layout check passing).
 
 Open, each with its reason:
 
-- `make signoff` has not yet run to its end from a clean checkout; S8 and S11 ran on the build folder's
-  results. In a clone at 3da7efc it rebuilt the engine to its final GDS and views with the same
-  databases as the signed-off ones (GDS equal but for date records), signed the engine off (SIGNOFF
-  PASS), and rebuilt the top from synthesis to its GDS and through four ECO rounds with databases
-  identical to T11's. It was stopped in the ECO's last round for the end of the working session (the
-  whole chain takes about 8 hours); the top's ECO end, eco-final stage, sign-off and layout checks have
-  not run from the clean checkout (runs/seventh_pass.rst).
-- Sign-off's drc check runs its deck on 374 of the top's 1,870 windows (its own sample). S11's draw and
-  two more (`--seed 1`, `--seed 2`) found no marker beyond the rules that stock blocks break; how far the
-  draws overlap is not known, so some windows have not been checked. The markers in those 19 stock rules
-  (868,222 in S11's draw) are not judged.
+- Sign-off's drc check runs its deck on 374 of the top's 1,870 windows and 36 of the engine's 180 (its
+  own sample of a fifth). Five top draws (S11's and `--seed 1` to `4`) and sixteen engine draws (S8's
+  and seeds 1 to 15) found no marker beyond the rules that stock blocks break; together they checked
+  1,071 of the top's windows (the middle column between the engines nearly whole) and 149 of the
+  engine's (runs/eighth_pass.rst). The other 799 and 31 windows have not been checked, and the markers
+  in the stock rules (868,222 in S11's draw) are not judged.
 - The top's setup margin is thin: +8.3 ps at SS on `dci_ready` into the DCI collector's counters
   (55% outside budget), and the hold margin +5.0 ps at FF in scan shift on `axi_wdata` into the AXI
   registers.

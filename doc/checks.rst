@@ -23,6 +23,12 @@ A missing input, a tool that is not installed, a crash or a time-out is a failur
      - same as ``four_state``
      - 8 cycles
      - return queue without its bypass: 9 cycles at N = 128 and 512
+   * - ``floorplan``
+     - ``6_final.odb`` of both levels (``scripts/check_floorplan.py``, the placement check's targets)
+     - utilization, pin sides and layers, clock pin, macro and engine placement, channels, M6 tracks,
+       full scan, chains balanced within 10% and ending on no synchronizer's first stage
+     - generated engine layout with misplaced pins and chains (``make floorplan-case``); top with one
+       scan input gate enabled by ``scan_en`` in place of ``scan_mode``: chain 16 stops after 0 flops
    * - ``slvt_share``
      - ``6_final.odb`` of both levels
      - 32% of cells per level

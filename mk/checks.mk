@@ -1,7 +1,7 @@
 # PROJECT CHECKS
 # Each prints one PASS or FAIL line and exits nonzero on a miss or a missing input.
 CHECKS_RTL    = check-four_state check-llr_latency
-CHECKS_LAYOUT = check-slvt_share check-hold_buffer_share check-clock_insertion check-flat_timing check-scan_shift
+CHECKS_LAYOUT = check-floorplan check-slvt_share check-hold_buffer_share check-clock_insertion check-flat_timing check-scan_shift
 
 .PHONY: checks-rtl checks-layout $(CHECKS_RTL) $(CHECKS_LAYOUT)
 
@@ -18,6 +18,13 @@ check-llr_latency:
 
 # LAYOUT
 # The odb checks read both levels' 6_final.odb, the others sign-off's netlists and SPEF under build/signoff.
+# The floorplan and scan targets of the placement check, held again on the databases that sign-off reads
+check-floorplan:
+	status=0; \
+	python3 scripts/check_floorplan.py --block polar_engine build/polar_engine/results/asap7/polar_engine/final/6_final.odb || status=1; \
+	python3 scripts/check_floorplan.py --block pdcch_decoder build/pdcch_decoder/results/asap7/pdcch_decoder/final/6_final.odb || status=1; \
+	exit $$status
+
 check-slvt_share:
 	openroad -python -exit scripts/checks/slvt_share.py
 

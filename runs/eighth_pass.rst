@@ -116,3 +116,38 @@ files as black boxes) and 3 at the right edge.
 
 So 799 of the top's windows, most of them over the engines, and 31 of the engine's have not been
 checked by any draw.
+
+Project checks on the signed-off databases
+------------------------------------------
+
+The RTL checks and the placement check's floorplan and scan targets were run again at 8ee62b3 on the
+build folder's results, which S12 showed equal to the clean checkout's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``make check-four_state``
+     - PASS: 0 cycles with an unknown control output after rising edge 7, both ``axi_aclken`` phases
+   * - ``make check-llr_latency``
+     - PASS: 8 cycles to the farthest engine at N = 128 and 512 (limit 8)
+   * - ``check_floorplan.py``, engine variant ``final``
+     - PASS: utilization 53.8% of 16,081 um2 (target 53 +- 3), no pin channel under 9.5 um and none
+       holding cells, clock pin at the east edge's midpoint on M6, 517 of 517 M6 tracks kept for the top,
+       89% of the engine's M6 tracks free of straps, 2 chains of 3,155 flops
+   * - ``check_floorplan.py``, top variant ``final``
+     - PASS after the change below: engine channels at most 10.02 um (limit 12.0), engines centred
+       within 0.09 um, clock pin at the north edge's midpoint on M7, 2 chains of 2,715 and 2,716 flops
+
+The top's run of the floorplan check failed first on its scan targets (chains of length 0), and it fails
+so on every top database since b79fa31: from that commit each scan input and output of the top passes an
+AND gate with ``scan_mode`` (the top's ``test_gate`` cells), and the check followed a chain only through
+buffers and inverters. The top's placement check (``make pdcch_decoder-check``) is run by neither CI nor
+``make signoff``, so the failure went unseen from T2's placement on; the scan shift simulation, which
+shifts a pattern through every chain of the sign-off netlists, passed throughout. The check now follows a
+chain through an AND2 whose other input is the ``scan_mode`` port's net (through buffers only). It was
+seen to fail with that gate's other input moved to ``scan_en`` (chain 16 stops after 0 flops), and on the
+generated engine layout of ``make floorplan-case``. The floorplan and scan targets now run on both
+levels' final databases as ``make check-floorplan``, part of ``make checks-layout`` and so of ``make
+signoff``.

@@ -48,6 +48,11 @@ TARGETS = {
 
 CHAIN_BALANCE = 0.10
 SCAN_PASS_THROUGH = re.compile(r"^(BUF|HB|INV)")
+# The top holds each scan input and output low outside scan mode by an AND gate with scan_mode (its
+# test_gate cells); in scan mode the gate passes the chain, so a chain is followed through an AND2 whose
+# other input comes from the scan_mode port, through buffers only.
+SCAN_GATE = re.compile(r"^AND2")
+SCAN_MODE_PORT = "scan_mode"
 
 
 class Report:
@@ -294,8 +299,29 @@ def check_m6_tracks(report, block, targets, um):
                  f"{100 * fraction:.0f}% of the engine's M6 tracks free of straps (at least {100 * targets['m6_strap_free']:.0f}%)")
 
 
+def from_scan_mode(net, depth=0):
+    """Whether a net is the scan_mode port's, directly or through buffers."""
+    if net is None or depth > 8:
+        return False
+    if any(bterm.getName() == SCAN_MODE_PORT for bterm in net.getBTerms()):
+        return True
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal() and re.match(r"^(BUF|HB)", iterm.getInst().getMaster().getName()):
+            inputs = [i for i in iterm.getInst().getITerms() if i.isInputSignal()]
+            return len(inputs) == 1 and from_scan_mode(inputs[0].getNet(), depth + 1)
+    return False
+
+
+def scan_gate(inst, iterm):
+    """Whether inst is an AND2 that passes iterm's net while scan_mode is high."""
+    if not SCAN_GATE.match(inst.getMaster().getName()):
+        return False
+    others = [i for i in inst.getITerms() if i.isInputSignal() and i.getMTerm().getName() != iterm.getMTerm().getName()]
+    return len(others) == 1 and from_scan_mode(others[0].getNet())
+
+
 def follow(net, seen):
-    """Scan inputs and output ports that a net reaches, through buffers and inverters."""
+    """Scan inputs and output ports that a net reaches, through buffers, inverters and scan_mode gates."""
     sinks = []
     for iterm in net.getITerms():
         if not iterm.isInputSignal():
@@ -304,7 +330,7 @@ def follow(net, seen):
         master = inst.getMaster().getName()
         if iterm.getMTerm().getName() == "SI" and master.startswith("SDF"):
             sinks.append(inst)
-        elif SCAN_PASS_THROUGH.match(master) and inst.getName() not in seen:
+        elif (SCAN_PASS_THROUGH.match(master) or scan_gate(inst, iterm)) and inst.getName() not in seen:
             seen.add(inst.getName())
             for output in inst.getITerms():
                 if output.isOutputSignal() and output.getNet() is not None:

@@ -120,7 +120,7 @@ checked by any draw.
 Project checks on the signed-off databases
 ------------------------------------------
 
-The RTL checks and the placement check's floorplan and scan targets were run again at 8ee62b3 on the
+The RTL checks and the placement check's floorplan and scan targets were run again at c852da6 on the
 build folder's results, which S12 showed equal to the clean checkout's:
 
 .. list-table::
@@ -144,7 +144,7 @@ The top's run of the floorplan check failed first on its scan targets (chains of
 so on every top database since b79fa31: from that commit each scan input and output of the top passes an
 AND gate with ``scan_mode`` (the top's ``test_gate`` cells), and the check followed a chain only through
 buffers and inverters. The top's placement check (``make pdcch_decoder-check``) is run by neither CI nor
-``make signoff``, so the failure went unseen from T2's placement on; the scan shift simulation, which
+``make signoff``, so the failure went unseen since that commit; the scan shift simulation, which
 shifts a pattern through every chain of the sign-off netlists, passed throughout. The check now follows a
 chain through an AND2 whose other input is the ``scan_mode`` port's net (through buffers only). It was
 seen to fail with that gate's other input moved to ``scan_en`` (chain 16 stops after 0 flops), and on the

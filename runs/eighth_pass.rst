@@ -60,7 +60,8 @@ More drc draws
 Sign-off's drc check runs the deck on a fifth of a die's 10 um windows when the die has more than 36
 (``signoff help decks``, section ASAP7), drawn by its seed. More draws ran on the signed-off GDS of each
 level (the top's variant ``final`` of T11, the engine's variant ``final`` of E9), each with ``signoff run
-signoff/<level>.toml --only drc --seed N -j J --out build/signoff/<folder>``, at commit 7f26f43:
+signoff/<level>.toml --only drc --seed N -j J --out build/signoff/<folder>``, at commits 7f26f43 to
+8ee62b3 (the configuration unchanged between them):
 
 .. list-table::
    :header-rows: 1
@@ -71,10 +72,10 @@ signoff/<level>.toml --only drc --seed N -j J --out build/signoff/<folder>``, at
      - markers in stock rules (not judged)
      - time a draw
    * - top, 374 of 1,870 windows a draw
-     - S11 (default seed), seeds 1 to 4
+     - S11 (default seed), seeds 1 to 6
      - PASS in every draw, 0 markers beyond the stock rules
      - 868,222 to 886,086 in 18 or 19 rules
-     - 2,112 s at 12 jobs; 3,129 to 4,204 s at 4 or 6 jobs
+     - 2,112 s at 12 jobs; 3,129 to 4,204 s at 4 or 6 jobs; 2,403 to 2,409 s at 7 jobs
    * - engine, 36 of 180 windows a draw
      - S8 (default seed), seeds 1 to 15
      - PASS in every draw, 0 markers beyond the stock rules
@@ -96,25 +97,25 @@ count that differs from sign-off's (seen with ``--windows 1800``).
      - in every draw
      - shared by two draws
    * - top
-     - 5
-     - 1,071 of 1,870 (57.3%); 782 after three draws, 942 after four
-     - 104
-     - 148 to 158 of 374
+     - 7
+     - 1,273 of 1,870 (68.1%); 782 after three draws, 942 after four, 1,071 after five
+     - 101
+     - 146 to 165 of 374
    * - engine
      - 16
      - 149 of 180 (82.8%)
      - 0
      - 3 to 15 of 36
 
-The top's draws are not independent: two draws share 148 to 158 windows, where a uniform fifth would
+The top's draws are not independent: two draws share 146 to 165 windows, where a uniform fifth would
 share about 75. The shared ones lie along the die's middle (columns 15 to 18, x 146 to 185 um, which
-hold the top's own logic between the two engine columns and the H-tree's trunk), where 47 to 52 of 55
-windows a column have been checked; over the engines, 19 to 39 of 55 a column. The engine's own
+hold the top's own logic between the two engine columns and the H-tree's trunk), where 50 to 54 of 55
+windows a column have been checked; over the engines, 27 to 49 of 55 a column. The engine's own
 windows are checked at the engine level as well, where 28 of the 31 windows not yet drawn lie over and
 beside the register files (x below 67 um, y below 29 um or above 77 um; sign-off reads the register
 files as black boxes) and 3 at the right edge.
 
-So 799 of the top's windows, most of them over the engines, and 31 of the engine's have not been
+So 597 of the top's windows, most of them over the engines, and 31 of the engine's have not been
 checked by any draw.
 
 Project checks on the signed-off databases

@@ -60,10 +60,10 @@ the signed-off ones, every layout check passing).
 Open, each with its reason:
 
 - Sign-off's drc check runs its deck on 374 of the top's 1,870 windows and 36 of the engine's 180 (its
-  own sample of a fifth). Five top draws (S11's and `--seed 1` to `4`) and sixteen engine draws (S8's
+  own sample of a fifth). Seven top draws (S11's and `--seed 1` to `6`) and sixteen engine draws (S8's
   and seeds 1 to 15) found no marker beyond the rules that stock blocks break; together they checked
-  1,071 of the top's windows (the middle column between the engines nearly whole) and 149 of the
-  engine's (runs/eighth_pass.rst). The other 799 and 31 windows have not been checked, and the markers
+  1,273 of the top's windows (the middle column between the engines nearly whole) and 149 of the
+  engine's (runs/eighth_pass.rst). The other 597 and 31 windows have not been checked, and the markers
   in the stock rules (868,222 in S11's draw) are not judged.
 - The top's setup margin is thin: +8.3 ps at SS on `dci_ready` into the DCI collector's counters
   (55% outside budget), and the hold margin +5.0 ps at FF in scan shift on `axi_wdata` into the AXI

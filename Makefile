@@ -153,14 +153,18 @@ htree: pdcch_decoder-cts
 # layout checks run on sign-off's netlists and parasitics. Every step runs, and the target fails if any
 # of them failed.
 SIGNOFF_OUT = build/signoff
+# make signoff RELEASE=1 runs sign-off with its release bars, where nothing may be open, and compares the
+# main figures with runs/signoff.csv instead of writing them
+RELEASE ?=
+SIGNOFF_FLAGS = $(if $(RELEASE),--release,--record)
 
 .PHONY: signoff polar_engine-signoff pdcch_decoder-signoff pdcch_decoder-eco pdcch_decoder-eco-final
 
 polar_engine-signoff: $(ENGINE_FINAL_RESULTS)/6_final.odb $(ENGINE_FINAL_RESULTS)/6_final.gds
-	signoff run signoff/polar_engine.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/polar_engine --record
+	signoff run signoff/polar_engine.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/polar_engine $(SIGNOFF_FLAGS)
 
 pdcch_decoder-signoff: $(TOP_FINAL_RESULTS)/6_final.odb $(TOP_FINAL_RESULTS)/6_final.gds
-	signoff run signoff/pdcch_decoder.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/pdcch_decoder --record
+	signoff run signoff/pdcch_decoder.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/pdcch_decoder $(SIGNOFF_FLAGS)
 
 signoff:
 	status=0; \
@@ -169,19 +173,7 @@ signoff:
 	$(MAKE) -k checks-layout || status=1; \
 	exit $$status
 
-# HAND-OFF VIEWS
-# GDS, abstract, netlist, SPEF and SDC of the routed top after its ECO, and its Liberty at each corner, each corner in a
-# session of its own
-HANDOFF_DIR = build/handoff
-TOP_HANDOFF = $(TOP) FLOW_VARIANT=$(TOP_FINAL_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/pdcch_decoder/handoff.tcl HANDOFF_DIR=$(CURDIR)/$(HANDOFF_DIR)
-
-.PHONY: handoff
-
-handoff: $(TOP_FINAL_RESULTS)/6_final.odb $(TOP_FINAL_RESULTS)/6_final.gds
-	$(TOP_HANDOFF) CORNERS=slow RUN_LOG_NAME_STEM=handoff_SS
-	$(TOP_HANDOFF) CORNERS=fast RUN_LOG_NAME_STEM=handoff_FF
-	$(TOP_HANDOFF) CORNERS=typical 'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $(CURDIR)/$(VIEWS_DIR)/polar_engine_TT.lib' \
-	  RUN_LOG_NAME_STEM=handoff_TT
+include mk/handoff.mk
 
 # ECO
 # The last violations of the routed engine are repaired on its database: port buffers, slew, setup and

@@ -114,7 +114,6 @@ if {$sdc_mode eq "func"} {
   set_output_delay {*}$outside -max [expr {0.50 * $axi_period}] $axi_outputs
   set_output_delay {*}$outside -min 0.0                         $axi_outputs
 
-  # SCAN ENABLE AND OUTPUTS
   # ASYNCHRONOUS RESETS
   # rst_n and axi_aresetn assert asynchronously and are retimed by two-flop synchronizers in their own domain.
   # They are bounded to 1 ns from the port, without clock latency, and have no hold requirement.

@@ -96,3 +96,9 @@ max = 1800
 [[goal]]
 figure = "bench_slot_cycles"
 max = 18500
+
+# Outline at RTL freeze: two rows of four engine outlines, a 40 um spine, channels of at most 12 um
+# between engines, and the north and south bands
+[[goal]]
+figure = "die_area_um2"
+max = 183000

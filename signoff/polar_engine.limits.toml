@@ -30,3 +30,8 @@ top_supply_layer = "M6"
 corner = "SS"
 macro_mw.fakeregfile_64x64 = 1.2
 macro_mw.fakeregfile_128x64 = 1.8
+
+# Outline at RTL freeze: cells, taps and macros of the engine at 53% utilization of its core
+[[goal]]
+figure = "die_area_um2"
+max = 16800

@@ -252,7 +252,8 @@ $(TOP_FINAL_RESULTS)/6_final.odb $(TOP_FINAL_RESULTS)/6_final.gds &: $(TOP_ECO_R
 pdcch_decoder-eco-final: $(TOP_FINAL_RESULTS)/6_final.odb
 
 # LAYOUT PICTURES
-# Small PNGs of the routed levels for the README and the run records, from their final DEFs
+# Small PNGs of the routed levels for the README and the run records: the engine from its final DEF, the
+# top from its final database, with the H-tree, the register trees and its own cells over the engine outlines
 ASAP7_LEF = $(FLOW_HOME)/platforms/asap7/lef
 PICTURE_LEFS = $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(ASAP7_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
                $(ASAP7_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
@@ -263,5 +264,6 @@ PICTURE_LEFS = $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(ASAP7_LEF)/asap7sc7p5t_28
 pictures: $(ENGINE_FINAL_RESULTS)/6_final.odb $(TOP_FINAL_RESULTS)/6_final.odb
 	klayout -zz -r scripts/layout_picture.py -rd def=$(ENGINE_FINAL_RESULTS)/6_final.def \
 	  -rd lefs="$(PICTURE_LEFS)" -rd out=runs/polar_engine_route.png
-	klayout -zz -r scripts/layout_picture.py -rd def=$(TOP_FINAL_RESULTS)/6_final.def \
-	  -rd lefs="$(PICTURE_LEFS) $(CURDIR)/$(VIEWS_DIR)/polar_engine.lef" -rd out=runs/pdcch_decoder_route.png
+	mkdir -p build/pictures
+	openroad -python -no_splash -exit scripts/picture_shapes.py $(TOP_FINAL_RESULTS)/6_final.odb build/pictures/pdcch_decoder.json
+	klayout -zz -r scripts/picture_render.py -rd shapes=build/pictures/pdcch_decoder.json -rd out=runs/pdcch_decoder_route.png

@@ -125,7 +125,7 @@ section "Clocks and the AXI phase"). The clock figures are taken in ``func`` at 
   twice;
 * a tap arrival is read at the load of the engine's ``clk`` net inside the engine.
 
-SRAM clock pins are left out, since they are tapped about 40 ps early on purpose. ``flat_timing`` runs
+SRAM clock pins are left out, since they are tapped early on purpose (up to 20.7 ps in run S8). ``flat_timing`` runs
 both modes at SS and FF, at most four sessions at once, and also fails when a driver has no parasitics.
 
 ``scan_shift`` simulates the top's netlist with the engine's netlist in Verilator, with ``scan_en`` and

@@ -199,7 +199,10 @@ the lower tree levels came out later than the flops, because the register files 
 and south edges, far from those levels. Hold repair took about the same number of buffers with the
 register files 40 ps late as with them 7 to 25 ps early, so most hold buffers serve the port registers
 rather than the register files. From the routed database the mean insertion is 213 ps at SS, 160 ps at
-TT and 130 ps at FF.
+TT and 130 ps at FF. On sign-off's parasitics of the signed-off engine (run S8) the register files' clock
+pins arrive between 5.9 ps after and 20.7 ps before the flops' mean of 248.1 ps at SS
+(``make report-register_file_lead``). As in run E6, the tree nets early enough for the planned 40 ps lie far
+from the register files at the north and south edges, and the plan takes the built figure.
 
 Routing and ECO
 ---------------

@@ -209,9 +209,18 @@ engine centers. The last branches run on M6 west and east to each engine's clock
 its spine-facing edge. All eight taps see the same wire lengths and loads.
 
 The top's own registers hang on trees built from the level-2 points, padded so that their mean
-arrival matches the engines' flops. SRAM clock pins are tapped about 40 ps ahead of the flops that
+arrival matches the engines' flops. SRAM clock pins were planned about 40 ps ahead of the flops that
 drive them, because the typical-only SRAM view asks 50 ps of hold at every corner and buffering every
-input would break the 8% hold-buffer limit; the flop-to-SRAM setup paths have the slack for it.
+input could break the 8% hold-buffer limit. The flop-to-SRAM setup paths have the slack for it.
+
+The built engine gives less lead, and the plan takes the built figure. Each register file has its own
+clock buffer, joined to the tree net that brings its pins nearest to 40 ps ahead, but the nets near the
+north and south edges arrive late. On the signed-off engine (run S8) the ten register-file clock pins
+arrive between 5.9 ps after and 20.7 ps before the flops' mean at SS, and between 8.8 ps after and
+20.7 ps before it at FF (``make report-register_file_lead``). Hold repair met every register-file
+input with hold buffers at 1.32% of the engine's cell area, and sign-off passes hold at FF in both
+modes (+8.8 ps), so no larger lead is needed. In run E6 the register files took about as many hold
+buffers tapped 40 ps late as tapped 7 to 25 ps early, since most hold buffers serve the port registers.
 
 .. list-table::
    :header-rows: 1

@@ -39,3 +39,15 @@ check-flat_timing:
 
 check-scan_shift:
 	python3 scripts/checks/scan_shift.py
+
+# REPORTS
+# Clock lead of the engine's register files over its flops, on sign-off's routed engine at SS and FF
+.PHONY: report-register_file_lead
+
+report-register_file_lead:
+	mkdir -p build/checks/register_file_lead
+	for corner in SS FF; do \
+	  CORNER=$$corner SIGNOFF_DIR=build/signoff/polar_engine FLOW_HOME=$(FLOW_HOME) \
+	    openroad -no_splash -exit scripts/register_file_lead.tcl > build/checks/register_file_lead/$$corner.log || exit 1; \
+	  grep -E '^(SS|FF) ' build/checks/register_file_lead/$$corner.log; \
+	done

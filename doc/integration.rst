@@ -9,28 +9,33 @@ ports is specified in the interface specification.
 
 The figures below come from three runs. S11 is the top's sign-off of T11 (variant ``final``), S8 the
 engine's sign-off of E9 (variant ``final``), and "the flat check" is the project's ``flat_timing`` and
-``clock_insertion`` checks on the outputs of both sign-offs, run at 3da7efc and again in S12 with the
-same figures.
+``clock_insertion`` checks on the outputs of both sign-offs. The flat check ran at 3da7efc, again in S12
+and again in ``make handoff``, each time with the same figures; its hop table comes from the last.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views into ``build/handoff`` from the databases that sign-off read, each
-Liberty corner in an OpenROAD session of its own:
+``make handoff`` writes the views into ``build/handoff`` from the signed-off databases (T11 variant
+``final`` and E9 variant ``final``) and from sign-off's netlists and parasitics (S11 and S8), each
+Liberty corner of the top in an OpenROAD session of its own:
 
-* engine: the abstract (LEF), with M1 to M5 blocked but for holes at the pins, M6 blocked track by
-  track with every third track left free for the top, and the supply pins on M6; the layout (GDS) with
-  the register files' supply vias redrawn; timing models at SS, TT and FF (Liberty), written from the
-  routed engine and its own constraints with no driver on ``clk``; the routed netlist and its extracted
-  parasitics (Verilog, SPEF);
-* top: the layout of the whole block with the eight engines merged (GDS); the abstract (LEF) with the
-  outline, the signal and supply pins and the routing obstructions; timing models at SS, TT and FF
-  (Liberty); the routed netlist without physical-only cells, with the engines as instances of
-  ``polar_engine``, and the parasitics of the top's own nets (Verilog, SPEF); one resolved SDC for each
-  mode, as sign-off timed it, with the reference register of every port delay named; the H-tree script;
-* both levels: the flat timing reports (setup and hold across both levels in both modes at SS and FF,
-  the tap arrivals, and the slack at every engine-to-engine and spine-to-engine hop), and a manifest of
-  every file with its checksum.
+* ``polar_engine/``: the abstract (LEF), with M1 to M5 blocked but for holes at the pins, M6 blocked
+  track by track with every third track left free for the top, and the supply pins on M6; the layout
+  (GDS) with the register files' supply vias redrawn; timing models at SS, TT and FF (Liberty), written
+  from the routed engine and its own constraints with no driver on ``clk``; the netlist and the
+  extracted parasitics that sign-off timed (Verilog, SPEF);
+* ``pdcch_decoder/``: the layout of the whole block with the eight engines' layout merged (GDS); the
+  abstract (LEF) with the outline, the signal and supply pins and the routing obstructions; timing
+  models at SS, TT and FF (Liberty); the routed netlist without physical-only cells, with the engines as
+  instances of ``polar_engine``, and the parasitics of the top's own nets (Verilog, SPEF); one resolved
+  SDC for each mode, in ps, with every port delay set against the reference register that sign-off
+  chose at SS;
+* ``flat/``: the flat timing reports of both levels in both modes at SS and FF (worst setup and hold
+  paths, clock arrivals at the taps and per level, and the slack at every engine-to-engine and
+  spine-to-engine hop);
+* ``htree/``: the H-tree script, the top's clock stage and the procedures that it calls;
+* a reproduction report, in which a fresh OpenSTA session on the hand-off's own files is held to S11's
+  slack, and a manifest of every file with its size and SHA-256 checksum.
 
 Outline and pins
 ----------------
@@ -48,8 +53,9 @@ off in S11), with ``openroad -python`` and odb, or from ``6_final.def`` in the s
 * the south band is 26.880 um and the north band 27.064 um high.
 
 The top routes its signals on M1 to M7. M8 and M9 carry only the supply mesh, which covers the whole
-die. Every signal pin is on M5, 24 nm wide and 200 nm deep, except ``clk``, which is on M7, 32 nm by
-400 nm. The block has 337 signal ports:
+die, and the hand-off abstract blocks M1 to M9 over the whole core, so chip-level wires reach the pins
+from outside and never cross the block. Every signal pin is on M5, 24 nm wide and 200 nm deep, except
+``clk``, which is on M7, 32 nm by 400 nm. The block has 337 signal ports:
 
 .. list-table::
    :header-rows: 1
@@ -121,8 +127,8 @@ The flat check measured, in ``func`` at SS: tap arrivals from 243.4 to 253.0 ps 
 at FF, limit 15 ps), insertion to the engines' flops 500.4 ps (limit 595 ps) and a skew of 47.1 ps over
 all 55,911 flops of both levels (limit 100 ps). In S11 every port register stayed within 15.7 ps of its
 clock's mean arrival for ``core_clk`` at SS and within 4.0 ps for the AXI clock (sign-off's limits 50.9
-and 101.7 ps). The arrival at the
-reference register of each clock, which the system must balance to, is listed with the port budgets.
+and 101.7 ps). The arrival at the reference register of each clock, which the system must balance to,
+is listed with the port budgets.
 
 The modem does not need to rebuild the tree to use the block. To rebuild it, ``make pdcch_decoder-cts``
 runs the top's clock stage on the placed database, and ``make htree`` does the same and prints the
@@ -263,8 +269,8 @@ The block is timed in two modes, each from its own resolved SDC:
 
 Setup is judged at SS (0.63 V, 100 C) and hold at SS and FF (0.77 V, 0 C); sign-off also times TT (0.70
 V, 25 C). Each level is timed on its own extracted parasitics, with an OCV derate of 5% early and late
-on cells and nets, a further 10% on the register files (see below), and an uncertainty of
-30 ps for setup and 10 ps for hold on every clock.
+on cells and nets (10% on the register files, see below) and an uncertainty of 30 ps for setup and
+10 ps for hold on every clock.
 
 Port budgets count from a reference register, not from the ``clk`` pin. At each corner sign-off picks
 the top's register whose clock arrival is nearest the mean over the top's own registers, and every
@@ -458,46 +464,99 @@ The flat check reads the midpoint of early and late arrival with the derates:
      - 275.6
      - 287.1
 
+The resolved SDCs of the hand-off name the SS registers at every corner. At TT and FF, where sign-off
+picked other registers, a port path in a session with these SDCs moves by the difference of the two
+registers' arrivals. The reproduction that ``make handoff`` runs on the views of T11 and E9 reads at FF
+a setup of +196.0 ps and a hold of +9.6 ps in ``func`` and a hold of +2.4 ps in ``scan_shift``, against
++194.5, +12.0 and +5.0 ps in S11.
+
 Engine ports are the engine's own budget (``constraints/polar_engine.sdc``, ``input_share`` and
 ``output_share``, and the engine's sign-off configuration): 50% of the period in and out, 508.6 ps in
 ``func`` and 5,000 ps in ``scan_shift``, every input driven by BUFx4_ASAP7_75t_R and every output loaded
 with 4 fF. In S8 the reference register arrives 231.0 ps after the engine's ``clk`` pin at SS, 169.4 ps
 at TT and 135.3 ps at FF (``u_rate_recovery.u_gold_sequence.work_x1[29]`` at SS). Edges are those of
-an engine at R0; at R180 the spine-facing edge is west and the chain runs south to north.
+an engine at R0; at R180 the spine-facing edge is west and the chain enters on the south edge.
+
+The slack below is the worst over the eight engines at the pins that each hop drives, setup at SS and
+hold at FF, from the hop table of the flat check on the outputs of S11 and S8; the hand-off's flat
+reports list every hop. The scan hops are constant in ``func`` and are timed in ``scan_shift``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 38 18 30
+   :widths: 13 31 14 12 9 21
 
    * - group
      - ports
      - edge, layer (R0)
-     - other end in the block
+     - hop
+     - budget (ps)
+     - worst slack, setup and hold (ps)
    * - reset
      - ``rst_n``
-     - east, M6, beside ``clk``
-     - the engine's flop of the reset distribution (spine)
+     - east, M6
+     - spine to engine
+     - 508.6
+     - +636.6 (``u_engine_5``), +51.1 (``u_engine_3``)
    * - dispatch
-     - ``dispatch_valid``, ``dispatch_half``, ``dispatch_desc_*`` in, ``dispatch_free[1:0]`` out;
-       ``engine_id`` (tied)
-     - east, M4, south half
-     - the dispatcher (spine)
+     - ``dispatch_valid``, ``dispatch_half``, ``dispatch_desc_*``; ``engine_id`` is tied
+     - east, M4
+     - spine to engine
+     - 508.6
+     - +79.6 (``u_engine_3``), +60.7 (``u_engine_7``)
+   * - dispatch free
+     - ``dispatch_free[1:0]``
+     - east, M4
+     - engine to spine
+     - 508.6
+     - +487.0 (``u_engine_3``), +59.3 (``u_engine_6``)
    * - LLR beats
      - ``llr_valid``, ``llr_data[95:0]``, ``llr_desc_*``
-     - east, M4, north half
-     - the LLR spine stage at the die centre
-   * - result chain in
-     - ``chain_in_valid``, ``chain_in_last``, ``chain_in_data[63:0]`` in, ``chain_in_stop`` out
-     - north, M5
-     - the previous engine; tied at ``u_engine_0``
-   * - result chain out
-     - ``chain_out_valid``, ``chain_out_last``, ``chain_out_data[63:0]`` out, ``chain_out_stop`` in
+     - east, M4
+     - spine to engine
+     - 508.6
+     - +92.9 (``u_engine_0``), +68.5 (``u_engine_3``)
+   * - result chain
+     - ``chain_out_valid``, ``chain_out_last``, ``chain_out_data[63:0]`` to the next engine's
+       ``chain_in_*``
+     - south edge to north edge, M5
+     - engine to engine
+     - 508.6
+     - +483.8 (``u_engine_3`` to ``u_engine_4``), +68.5 (``u_engine_1`` to ``u_engine_2``)
+   * - chain stop
+     - ``chain_in_stop`` to the previous engine's ``chain_out_stop``
+     - north edge to south edge, M5
+     - engine to engine
+     - 508.6
+     - +622.6 (``u_engine_4`` to ``u_engine_3``), +64.2 (``u_engine_6`` to ``u_engine_5``)
+   * - chain end
+     - ``chain_out_*`` of ``u_engine_7`` to the DCI collector
      - south, M5
-     - the next engine; the DCI collector after ``u_engine_7``
-   * - scan
-     - ``scan_en``, ``scan_mode``, ``scan_in[1:0]`` in, ``scan_out[1:0]`` out
-     - east, M4, south end
-     - the top's scan ports, behind their test gates
+     - engine to spine
+     - 508.6
+     - +688.6, +39.7
+   * - collector stop
+     - the DCI collector's stop to ``chain_out_stop`` of ``u_engine_7``
+     - south, M5
+     - spine to engine
+     - 508.6
+     - +677.8, +67.8
+   * - scan in
+     - ``scan_en``, ``scan_in[1:0]`` (``scan_mode`` is constant)
+     - east, M4
+     - spine to engine
+     - 5,000
+     - +4,167.7 (``u_engine_3``), +46.4 (``u_engine_7``)
+   * - scan out
+     - ``scan_out[1:0]``
+     - east, M4
+     - engine to spine
+     - 5,000
+     - +3,993.9 (``u_engine_3``), +181.4 (``u_engine_7``)
+
+The chain hops whose clock branches split at the root (``u_engine_1`` to ``u_engine_2`` and
+``u_engine_5`` to ``u_engine_6``) keep +68.5 and +83.1 ps of hold at FF. The tightest hop is the
+chain's end into the collector, +39.7 ps of hold at FF, and the tightest setup is on the dispatch bus
+to ``u_engine_3`` (+79.6 ps) and the LLR bus to ``u_engine_0`` (+92.9 ps).
 
 Figures that rest on the typical-only register files
 ----------------------------------------------------
@@ -509,9 +568,9 @@ have a single Liberty view, typical at 0.70 V and 25 C. It is used at every corn
 * every setup and hold slack on a path into or out of a register file, in S8, in the engine's Liberty
   views and in the flat check. The worst paths of S8 in ``func`` (setup at SS, hold at FF) do not touch a
   register file, and neither do those of S11 and the flat check;
-* the hold margin at the register files' inputs, which the view asks for at 50 ps at every corner. Their
-  clock pins are tapped 7 to 25 ps ahead of the engine's flops (E6, on placement parasitics), short of
-  the plan's 40 ps;
+* the hold margin at the register files' inputs, which the view asks for at 50 ps at every corner. In S8
+  their clock pins arrive between 5.9 ps after and 20.7 ps before the engine flops' mean at SS, and
+  between 8.8 ps after and 20.7 ps before it at FF (``make report-register_file_lead``);
 * the power, because sign-off's power session reads the register files' typical view: 48.4 mW an engine
   (S8) and 395.5 mW for the block (S11);
 * the static drop of both levels (S8, S11). S8's analysis loads each register file with the power of

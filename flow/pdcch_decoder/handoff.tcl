@@ -12,6 +12,8 @@ set handoff_dir $::env(HANDOFF_DIR)
 file mkdir $handoff_dir
 read_db $::env(RESULTS_DIR)/6_final.odb
 
+# The top's own constraints in func mode, with no driving cell on clk, because the timing model would
+# count that cell into every arc
 set ::sdc_views 1
 set ::SIGNOFF_SDC_MODE func
 set ::clock_tree_built 1
@@ -23,11 +25,8 @@ read_spef $::env(RESULTS_DIR)/6_final.spef
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name pdcch_decoder_$tag -cell_name pdcch_decoder $handoff_dir/pdcch_decoder_$tag.lib
 
-# ABSTRACT, NETLIST, PARASITICS, LAYOUT AND CONSTRAINTS
+# ABSTRACT AND NETLIST
 if {$tag eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $handoff_dir/pdcch_decoder.lef
   write_verilog -remove_cells [find_physical_only_masters] $handoff_dir/pdcch_decoder.v
-  file copy -force $::env(RESULTS_DIR)/6_final.spef $handoff_dir/pdcch_decoder.spef
-  file copy -force $::env(RESULTS_DIR)/6_final.gds $handoff_dir/pdcch_decoder.gds
-  file copy -force $::env(PROJECT_ROOT)/constraints/pdcch_decoder.sdc $handoff_dir/pdcch_decoder.sdc
 }

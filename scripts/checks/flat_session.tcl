@@ -73,6 +73,7 @@ report_checks -path_delay min -format end -group_path_count 5
 # Flop clock pins only: the SRAM clock pins are tapped early on purpose. Skew and taps use the midpoint of the
 # early and late arrival, insertion the late one.
 set registers 0
+set level_arrivals {}
 set unclocked 0
 set engine_insertion 0
 set earliest 1e9
@@ -99,9 +100,22 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
   if {[string match u_engine_* [get_full_name $pin]]} {
     set engine_insertion [expr {max($engine_insertion, $late)}]
   }
+  if {![regexp {^(u_engine_[0-9]+)/} [get_full_name $pin] -> level]} {
+    set level top
+  }
+  dict lappend level_arrivals $level [list $early $late $middle]
 }
 puts [format "CLOCK registers %d unclocked %d engine_insertion %.1f skew %.1f" $registers $unclocked \
         $engine_insertion [expr {$latest - $earliest}]]
+
+# Arrivals per level for the hand-off report: flops, earliest and latest midpoint, latest late arrival
+foreach level [lsort [dict keys $level_arrivals]] {
+  set arrivals [dict get $level_arrivals $level]
+  set middles [lmap arrival $arrivals {lindex $arrival 2}]
+  set lates [lmap arrival $arrivals {lindex $arrival 1}]
+  puts [format "LEVEL %s %d %.1f %.1f %.1f" $level [llength $arrivals] [tcl::mathfunc::min {*}$middles] \
+          [tcl::mathfunc::max {*}$middles] [tcl::mathfunc::max {*}$lates]]
+}
 
 # The tap is the engine's clk pin; its arrival is read at the loads of that net inside the engine
 foreach engine $engines {
@@ -156,3 +170,84 @@ foreach line [split $annotation \n] {
 }
 puts "Found $unannotated unannotated drivers."
 puts "LOADLESS $loadless unannotated drivers without loads"
+
+# HAND-OFF REPORTS
+# Worst paths of each clock group, and the worst slack across each hop between the levels. A hop's slack is
+# the worst slack at the pins that the hop drives: inside the receiving engine for its input ports, in the
+# top for an engine's outputs. No path through a hop reads as "-".
+if {![info exists ::env(CHECK_REPORT_DIR)] || $::env(CHECK_REPORT_DIR) eq ""} {
+  exit 0
+}
+set report_dir $::env(CHECK_REPORT_DIR)
+file mkdir $report_dir
+foreach {side name} {max setup min hold} {
+  report_checks -path_delay $side -format end -group_path_count 20 > $report_dir/$name.rpt
+  report_checks -path_delay $side -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} \
+    -digits 1 >> $report_dir/$name.rpt
+}
+
+proc hop_loads {instance ports inside} {
+  set loads {}
+  foreach port $ports {
+    foreach hier_pin [get_pins -quiet $instance/$port] {
+      if {$inside} {
+        set nets [get_nets -quiet $instance/[get_property $hier_pin lib_pin_name]]
+      } else {
+        set nets [get_nets -quiet -of_objects $hier_pin]
+      }
+      foreach pin [get_pins -quiet -of_objects $nets] {
+        set name [get_full_name $pin]
+        if {[get_property $pin is_hierarchical] || [get_property $pin direction] ne "input"} {
+          continue
+        }
+        if {[string match $instance/* $name] == $inside} {
+          lappend loads $pin
+        }
+      }
+      if {!$inside} {
+        foreach port_object [get_ports -quiet -of_objects $nets] {
+          lappend loads $port_object
+        }
+      }
+    }
+  }
+  return $loads
+}
+
+proc hop {name instance ports inside} {
+  set loads [hop_loads $instance $ports $inside]
+  if {[llength $loads] == 0} {
+    puts "ERROR hop $name has no pins to time"
+    exit 1
+  }
+  set figures {}
+  foreach property {slack_max slack_min} {
+    set worst ""
+    foreach load $loads {
+      set slack [get_property $load $property]
+      if {$slack ne "" && [string is double $slack] && abs($slack) < 1e6} {
+        set worst [expr {$worst eq "" ? $slack : min($worst, $slack)}]
+      }
+    }
+    lappend figures [expr {$worst eq "" ? "-" : [format %.1f $worst]}]
+  }
+  puts "HOP $name [llength $loads] [join $figures]"
+}
+
+set chain_inputs {chain_in_valid chain_in_last chain_in_data*}
+set chain_outputs {chain_out_valid chain_out_last chain_out_data*}
+for {set k 0} {$k < 7} {incr k} {
+  set next [expr {$k + 1}]
+  hop u_engine_$k>u_engine_$next:chain u_engine_$next $chain_inputs 1
+  hop u_engine_$next>u_engine_$k:chain_stop u_engine_$k chain_out_stop 1
+}
+hop u_engine_7>collector:chain u_engine_7 $chain_outputs 0
+hop collector>u_engine_7:chain_stop u_engine_7 chain_out_stop 1
+for {set k 0} {$k < 8} {incr k} {
+  hop spine>u_engine_$k:llr u_engine_$k {llr_valid llr_data* llr_desc_*} 1
+  hop spine>u_engine_$k:dispatch u_engine_$k {dispatch_valid dispatch_half dispatch_desc_*} 1
+  hop spine>u_engine_$k:reset u_engine_$k rst_n 1
+  hop spine>u_engine_$k:scan_in u_engine_$k {scan_en scan_mode scan_in*} 1
+  hop u_engine_$k>spine:dispatch_free u_engine_$k dispatch_free* 0
+  hop u_engine_$k>spine:scan_out u_engine_$k scan_out* 0
+}

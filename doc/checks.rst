@@ -139,6 +139,31 @@ the number of SDFH cells, and the chains of each level must be balanced within 1
 6 minutes, most of it in Verilator's conversion and the C++ build (Icarus took 67 minutes on T7).
 ``--level polar_engine`` simulates the engine alone.
 
+Hand-off checks
+---------------
+
+``make handoff`` holds its own views to sign-off with three checks in ``scripts/handoff/``:
+
+* ``constraints.py`` writes one SDC per mode with ``write_sdc`` from a session at SS that read the
+  working SDC, and fails when the written file holds anything but plain constraint commands on objects
+  found by name (no ``source``, variable, ``expr`` or other command substitution). The working SDC
+  itself fails it with 81 findings.
+* ``reproduce.py`` runs a fresh OpenSTA session for each mode at SS and FF on the hand-off's top
+  netlist, SPEF, resolved SDC and Liberty views only, and fails when a worst setup or hold slack lies
+  more than 5 ps from the sign-off run's, or when the sign-off report lacks the figure. The resolved SDC
+  keeps the reference registers that sign-off chose at SS, so port paths at FF move by the difference of
+  the two corners' reference arrivals (up to 2.6 ps). A copy of the hand-off whose functional SDC has a
+  period 10 ps longer fails (setup at SS 18.3 ps against 8.3 ps).
+* ``merge_gds.py`` merges the engine's layout into the top's GDS where its ``polar_engine`` cell is an
+  abstract, and fails when the engine GDS has no layout for that cell or the result has more than one
+  top cell.
+
+``flat_timing.py --report DIR`` and ``clock_insertion.py --report DIR`` also write their sessions'
+reports (worst paths of each clock group, tap arrivals, insertion and skew) and ``hops.txt``, the worst
+setup and hold slack at the pins that each hop between the levels drives: each result-chain hop and its
+stop, the hop into the collector, and the LLR, dispatch, reset and scan hops between the spine and each
+engine. With ``--report``, a hop that matches no pin fails the check.
+
 Bad inputs
 ----------
 

@@ -380,7 +380,37 @@ clock tree. A dash means the stage did not produce the figure.
      - \-
      - 0 beyond stock rules (S11's windows)
      - SIGNOFF PASS at both levels (26 and 28 checks, lock N/A in a clone); databases identical to T11's; every layout check passes with S11's figures
+   * - S13
+     - polar_engine
+     - ``signoff run --release`` on E9 variant ``final`` (as S8), lock beside the project
+     - 1b4bc1c
+     - +26.4 (SS, func)
+     - 0
+     - +8.8 (FF)
+     - \-
+     - 0 beyond stock rules (36 of 180 windows)
+     - SIGNOFF PASS, 29 checks: lock, goals (16,664 um2, at most 16,800) and record PASS
+   * - S14
+     - pdcch_decoder
+     - ``signoff run --release`` on T11 variant ``final`` (as S11), lock beside the project
+     - 1b4bc1c
+     - +8.3 (SS, func)
+     - 0
+     - +5.0 (FF, scan shift)
+     - \-
+     - 0 beyond stock rules (374 of 1,870 windows)
+     - SIGNOFF PASS, 30 checks: lock, goals (180,591 um2, at most 183,000) and record PASS
+   * - H1
+     - both
+     - ``make handoff`` on S8's and S11's outputs
+     - 22cd27d
+     - +8.3 (hand-off SDC, fresh OpenSTA)
+     - 0
+     - +2.4 (FF, scan shift; S11's +5.0 with SS references)
+     - \-
+     - \-
+     - every view of the hand-over list; reproduction within 2.6 ps of S11; hop table, no hop tight
 
 Records: ``engine_first_synthesis.rst`` (E1 to E5), ``top_first_placement.rst`` (T1, T2), ``mutants_first.rst`` (M1),
 ``mutants_second.rst`` (M2), ``engine_first_route.rst`` (E6, S1), ``top_first_route.rst`` (T3, T4),
-``second_pass.rst`` (E8, S4, T5), ``third_pass.rst`` (E9, S5, S6, T5 trials, T6), ``fourth_pass.rst`` (T7, S7, T8), ``fifth_pass.rst`` (S8, T9, T10), ``sixth_pass.rst`` (T11, S9, T11 final), ``seventh_pass.rst`` (S10, S11, flat timing), ``eighth_pass.rst`` (S12, drc draws).
+``second_pass.rst`` (E8, S4, T5), ``third_pass.rst`` (E9, S5, S6, T5 trials, T6), ``fourth_pass.rst`` (T7, S7, T8), ``fifth_pass.rst`` (S8, T9, T10), ``sixth_pass.rst`` (T11, S9, T11 final), ``seventh_pass.rst`` (S10, S11, flat timing), ``eighth_pass.rst`` (S12, drc draws), ``ninth_pass.rst`` (S13, S14, H1, S15, margins, drc draws).

@@ -1,0 +1,161 @@
+Ninth pass: release bars, lock with outline goals, margins read
+================================================================
+
+Lock and outline goals
+----------------------
+
+The locked limits now hold the outlines as goals on ``die_area_um2``: the engine at most 16,800 um2,
+the top at most 183,000 um2. The project's copies were synced with ``rsync -rl --exclude pending`` from
+the lock folder beside the project's home, and ``signoff lock`` passes (0 of 2 locked files missing or
+changed). The signed-off databases meet both goals (engine 16,664 um2 in S13, top 180,591 um2 in S14).
+
+Release bars on the signed-off databases
+----------------------------------------
+
+By ``signoff help``, ``--release`` makes every open item a failure (``signoff/pending`` is empty),
+leaves out benches under ``[[extra_bench]]`` (there are none) and runs the faults marked ``release``
+(there are none). Its other bars concern other kits and kinds. Against S8 and S11 the runs added only
+the goals, and the record, which is compared where ``--record`` would write it. Both ran in the
+project's home with the lock beside it, so the lock was compared too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - command, database
+     - time
+     - result
+   * - S13
+     - ``signoff run signoff/polar_engine.toml --release -j 8``, E9 with its via stage (as S8), at
+       1b4bc1c
+     - 15 min
+     - **SIGNOFF PASS polar_engine, 29 checks**; lock PASS, goals PASS (16,664 um2, at most 16,800),
+       record PASS (16 figures within 2% of S8's); setup +26.4 ps, hold +8.8 ps; coverage 99.8% of
+       lines and 99.2% of branches; mutants 27 of 30 and 18 of 20
+   * - S14
+     - ``signoff run signoff/pdcch_decoder.toml --release -j 7``, T11 variant ``final`` (as S11), at
+       1b4bc1c
+     - 58 min, 50 of them in drc
+     - **SIGNOFF PASS pdcch_decoder, 30 checks**; lock PASS, goals PASS (180,591 um2, at most
+       183,000; 1,624 decode and 14,491 slot cycles), record PASS, ``levels`` reads S13; setup +8.3 ps,
+       hold +5.0 ps; coverage 99.6% and 99.2%; mutants 27 of 30 and 17 of 20; drc on S11's 374 windows
+       (868,222 markers in the stock rules, none beyond)
+
+Hand-off (H1)
+-------------
+
+``make handoff`` now writes every view of the hand-over list from the signed-off databases and the
+sign-off outputs of S8 and S11 (engine LEF, GDS, Liberty at SS, TT and FF, netlist and SPEF; the top's
+GDS, LEF, Liberty at three corners, netlist, SPEF and one resolved SDC per mode; flat reports; the
+H-tree scripts; a manifest). Run H1 took 14 min at 4 threads, at most 6.1 GB a process. Sign-off's SS,
+TT and FF extractions are byte-identical (one set of RC rules), so each level has one SPEF. The top's
+GDS already held the engine's layout, since the flow merges it; the merge step checked it (236 cells,
+eight instances of ``polar_engine`` with 609,745 shapes).
+
+A fresh OpenSTA session per mode and corner on the hand-off's own files reproduces S11:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup (ps), H1 / S11
+     - hold (ps), H1 / S11
+   * - func, SS
+     - 8.3 / 8.3
+     - 44.4 / 44.4
+   * - func, FF
+     - 196.0 / 194.5
+     - 9.6 / 12.0
+   * - scan_shift, SS
+     - 3,851.9 / 3,851.9
+     - 26.8 / 26.8
+   * - scan_shift, FF
+     - 4,214.0 / 4,214.9
+     - 2.4 / 5.0
+
+The resolved SDC counts every port delay from the reference register that sign-off chose at SS. At FF
+sign-off chooses its own, whose arrival differs by up to 2.2 ps, so the hand-off reads port hold at FF
+up to 2.6 ps lower than S11. We kept the SS choice because it matches the setup margin exactly and is
+pessimistic at FF; the integration notes state it. A copy with a 10 ps longer period fails the
+comparison, as does a sign-off report without one of the figures.
+
+Worst slack at the hops between the levels in the flat run (``flat/hops.txt``, 258 lines; setup in
+``func`` at SS, hold in ``func`` at FF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - hop
+     - setup (ps)
+     - hold (ps)
+   * - result chain, engine k to k+1
+     - 483.8 (3 to 4) to 576.0
+     - 68.5 (1 to 2) to 113.6 (3 to 4)
+   * - chain stop, k+1 to k
+     - 622.6 to 667.8
+     - 64.2 (6 to 5) to 103.2
+   * - ``u_engine_7`` to the collector
+     - 688.6
+     - 39.7
+   * - spine to engine, LLR broadcast
+     - 92.9 (engine 0) to 109.2 (engine 7)
+     - 68.5 or more
+   * - spine to engine, dispatch
+     - 79.6 (engine 3) to 123.6 (engine 4)
+     - 60.7 or more
+   * - spine to engine, reset
+     - 636.6 or more
+     - 51.1 (engine 3)
+   * - engine to spine, ``dispatch_free``
+     - 487.0 or more
+     - 59.3 (engine 6)
+
+No hop is tight, so the engine's port budgets stay at 50% in and out. The hops that the plan names as
+the hold hazard (``u_engine_1`` to ``u_engine_2``, ``u_engine_5`` to ``u_engine_6``) keep 68.5 ps and
+more of hold at FF.
+
+Margins read
+------------
+
+Neither margin is a miss, and neither level was rebuilt this pass, so both stand as written down.
+
+Setup, +8.3 ps at SS in ``func`` (S11, S14), from ``dci_ready`` to
+``u_dci_collector.ended_count_plus_one[8]``::
+
+    0.5595    1.0309 ^ input external delay
+    0.0253    1.0563 ^ dci_ready (in)
+    0.0205    1.0767 ^ input228/Y (BUFx12f_ASAP7_75t_SL)
+    0.0190    1.0957 ^ _38872_/Y (OR2x2_ASAP7_75t_SL)
+    0.0372    1.1329 ^ _38888_/Y (AND4x2_ASAP7_75t_SL)
+    ...       (NOR2, OR2, OR3, OR2, OR3, OR3, XNOR2, AND2)
+    0.0000    1.3498 ^ u_dci_collector.ended_count_plus_one[8]$_SDFFE_PP0P_/D (SDFHx1_ASAP7_75t_R)
+              1.4243 ^ .../CLK, less 30 ps uncertainty and 36.2 ps setup: 1.3581 required
+
+* The input delay (55% of the period) counts from the reference register's clock pin at 471.4 ps, while
+  the counter's own flop is clocked at 407.1 ps, so 64.3 ps of the 45% left inside is lost to that
+  offset before any logic.
+* The RTL makes ``dci_ready`` the last input of the choice (``output_free``), but the counter's enable
+  (``header_taken``) is folded by synthesis into the 9-bit increment, so ``dci_ready`` enters at the
+  head of a carry chain of ten cells (319 ps from the port to D).
+* What would raise it: a port register on ``dci_ready`` (an RTL change after freeze, which would add a
+  beat to the stop's round trip and so to the chain buffer's depth), or the enable as a mux after the
+  increment, held through synthesis, or the counter's flops clocked later by up to 60 ps where their own
+  next paths allow it. Any of them needs the top rebuilt and signed off again.
+
+Hold, +5.0 ps at FF in ``scan_shift`` (S11, S14), from ``axi_wdata[26]`` to
+``u_register_port.u_axi_lite_slave.access_wdata[26]``::
+
+    0.0000    0.2574 v input external delay (reference u_dci_collector.u_result_fifo.write_pointer[2]/CLK)
+    0.0055    0.2629 v axi_wdata[26] (in)
+    0.0144    0.2773 v hold12038/Y (BUFx2_ASAP7_75t_R)
+    0.0108    0.2881 v input209/Y (BUFx2_ASAP7_75t_L)
+    0.0143    0.3024 v _36795_/Y (AO21x1_ASAP7_75t_R)
+              0.2863 ^ .../CLK behind u_axi_clock_gate, plus 10 ps uncertainty and 1.2 ps hold: 0.2975 required
+
+* The AXI registers hang behind the AXI clock gate on the wide gated branch and are clocked 28.9 ps
+  after the reference register, so an input with no minimum delay outside must cover that offset, the
+  uncertainty and the hold time (40.1 ps) with 45.1 ps of its own.
+* What would raise it: one more hold buffer on each AXI input in the last ECO round (a hold margin above
+  the 10 ps it used), or the AXI gated branch balanced about 20 ps earlier, which the worst setup path
+  captured by the AXI clock (+194.5 ps at SS in S11) can afford, once the hold of paths launched there
+  is checked. Both need the top's ECO and its sign-off again.

@@ -8,39 +8,49 @@ RNTI masking). Detected DCIs leave on a 64-bit valid/ready port. Firmware progra
 AXI4-Lite at half the core clock. The top is `pdcch_decoder`; the engine partition is `polar_engine`,
 placed eight times, with one 128x64 channel buffer and four 64x64 path memories each (40 SRAM macros).
 
-![Routed engine, run E9](runs/polar_engine_route.png)
-![Routed top after its ECO and repair stage, run T11](runs/pdcch_decoder_route.png)
+![Routed top (T11 variant final, signed off in S11): the H-tree in red, the register trees in orange and the top's own cells in grey, over the eight engine outlines](runs/pdcch_decoder_route.png)
 
-Both levels are signed off. The top: SIGNOFF PASS with all 29 checks (run S11 on T11, variant `final`:
-setup +8.3 ps at SS, hold +5.0 ps at FF, no DRC marker beyond the rules that stock blocks break, static
-drop 1.65% / 1.92%). The engine: SIGNOFF PASS with all 27 checks (run S8 on E9; static drop 0.30%). The
-project's own layout checks pass on S11's outputs: flat timing across both levels, clock insertion,
-scan shift and both shares. `make signoff` ran to its end in a clean checkout at 7f26f43 (S12): it
-rebuilt both levels to the same databases, signed both off (SIGNOFF PASS) and passed every layout check
-with the same figures. What stays open is listed under Status.
+Both levels are signed off, and both pass sign-off's release bars on the signed-off databases with the
+lock compared. The top: SIGNOFF PASS with all 29 checks (run S11 on T11, variant `final`), and SIGNOFF
+PASS under `--release` (S14: lock, goals and record compared). The engine: SIGNOFF PASS (S8 on E9), and
+SIGNOFF PASS under `--release` with 29 checks (S13). The project's own layout checks pass on S11's
+outputs, and `make signoff` from a clean checkout (S12) rebuilt the signed-off databases exactly.
+Release 1.0 is not declared yet: its run, `make signoff RELEASE=1` in a clean clone with the lock
+beside it (S15), had not ended when this was written (see Status).
 
 ## Targets and results
 
-| target | limit | measured | run, commit |
+| target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, engine | 983.04 MHz (1017.25 ps) | setup +26.4 ps, hold +8.8 ps at sign-off, both modes, SS and FF | S8 (as S6), 06ef05b |
-| core clock, top | 983.04 MHz | setup +8.3 ps, hold +5.0 ps at sign-off, both modes, SS, TT and FF | S11 on T11 variant final (built at f8eb9af); S12 from a clean checkout at 7f26f43 |
-| decode cycles, N = 512, K = 164 | at most 1,800 | 1,624 | testbench workload run, b79fa31 |
-| slot cycles, 80 decodings | at most 18,500 | 14,491 (17,822 with every return at 40 cycles) | testbench workload run, b79fa31 |
-| engine cells | 42,000 (planned 21,000) | 55,359 synthesized | S6 |
-| top cells, own logic | 30,000 (planned 15,000) | 29,943 synthesized; size check passes (27,362 logic cells, limit 45,000) | S11 |
-| clock insertion to engine flops | at most 595 ps | 500.4 ps at SS, routed (`check-clock_insertion` on S11's outputs) | S11, 3da7efc |
-| tap spread | at most 15 ps | 9.6 ps at SS, routed (T7: 15.1) | S11, 3da7efc |
-| clock skew, both levels | at most 100 ps | 47.1 ps at SS over 55,911 flops, routed (T7: 202.3) | S11, 3da7efc |
-| flat timing, both levels | setup and hold met | setup +8.3 ps at SS, hold +5.0 ps at FF, both modes, every flop clocked (`check-flat_timing` on S11's outputs) | S11, 3da7efc |
-| static IR drop | engine 0.5%, top 2.5% | engine 0.30%; top 1.65% VDD, 1.92% VSS | S8; S11 |
-| power | | engine 48.4 mW (S6), top 395.5 mW (S11), at SS on the workload run | S6, S11 |
-| SLVT share, hold buffers | 32% of cells, 8% of cell area | engine 13.3% and 1.32%, top 9.5% and 4.44% | E9, S11 (`make check-slvt_share check-hold_buffer_share`) |
-| mutants | 85% and 70% | top 27 of 30 and 17 of 20; engine 27 of 30 and 18 of 20 | S11, S6 |
-| coverage, lines and branches | 90% | top 99.6% and 99.2%; engine met | S11, S6 |
-| LLR return latency | at most 8 cycles | 8 at N = 128 and 512, every engine | `make check-llr_latency`, b79fa31 |
+| core clock 983.04 MHz, engine | setup and hold met, SS (hold also FF), 5% OCV, 30/10 ps uncertainty | setup +26.4 ps, hold +8.8 ps, both modes | S8, S13 at 1b4bc1c |
+| core clock 983.04 MHz, top | as above | setup +8.3 ps (SS, func), hold +5.0 ps (FF, scan shift) | S11, S14 at 1b4bc1c |
+| AXI clock 491.52 MHz, divided and synchronous | met | worst setup captured by `axi_clk` +194.5 ps at SS | S11 |
+| scan shift 100 MHz | met | setup +3,851.9 ps at SS, hold +5.0 ps at FF | S11 |
+| flat timing, both levels | setup and hold met in both modes | setup +8.3 ps at SS, hold +5.0 ps at FF, every flop clocked | `check-flat_timing` on S8 and S11, S12 |
+| top I/O budgets | LLR 45% in and out, DCI 55%, AXI 50% of its period | set as specified in both modes; worst port setup +8.3 ps (`dci_ready`), output setup +70.9 ps | S11 |
+| engine port budgets | ours, from flat timing | 50% in and out; worst hop setup +79.6 ps (dispatch into `u_engine_3`), hold +39.7 ps (`u_engine_7` into the collector) | H1 on S8 and S11 |
+| full scan | every flop on a chain | 18 chains: 3,155 flops each in the engines, 2,715 and 2,716 in the top; 0 non-scan flops; all 18 intact in the shift simulation | `check-floorplan`, `check-scan_shift` on S11 |
+| clock gating | gated registers | 249 clock gates over 2,260 of the top's 5,431 flops; the engine has none | T11 variant final |
+| clock insertion to engine flops | at most 595 ps | 500.4 ps at SS | `check-clock_insertion` on S11 |
+| clock skew, both levels | at most 100 ps | 47.1 ps at SS over 55,911 flops | same |
+| tap spread | at most 15 ps | 9.6 ps at SS, 7.9 ps at FF | same, H1 |
+| engine utilization | 53% | 53.8% | S8 |
+| channels between engines | at most 12 um | 10.02 um | `check-floorplan` on T11 variant final |
+| outline goals | engine at most 16,800 um2, top at most 183,000 um2 | 16,664 um2 (143.976 x 115.744 um), 180,591 um2 (330.168 x 546.968 um) | S13, S14 |
+| SRAM macros | 40 | 40 (one 128x64 and four 64x64 in each engine) | S8 |
+| SLVT share | at most 32% of cells per level | engine 13.3%, top 9.5% | `check-slvt_share` on E9 and T11 |
+| hold buffers | under 8% of cell area per level | engine 1.32%, top 4.44% | `check-hold_buffer_share` on E9 and T11 |
+| static IR drop | 3% per rail; we split it 0.5% engine, 2.5% top | engine 0.30%; top 1.65% VDD, 1.92% VSS | S8, S11 |
+| LLR return latency | at most 8 cycles | 8 at N = 128 and 512, every engine | `check-llr_latency`, b79fa31 |
+| decode cycles, N = 512, K = 164 | at most 1,800 | 1,624 | testbench workload run, b79fa31; S13 |
+| slot cycles, 80 decodings | at most 18,500 | 14,491 (17,822 with every return at 40 cycles) | same |
+| cells | about 183,000 (engine 21,000 planned, top 15,000) | engine 55,359 synthesized (limit 63,000), top 29,943 (limit 45,000) | S8, S11 |
+| power | | engine 48.4 mW, top 395.5 mW, at SS on the workload run | S8, S11 |
+| mutants | 85% and 70% | top 27 of 30 and 17 of 20; engine 27 of 30 and 18 of 20 | S14, S13 |
+| coverage, lines and branches | 90% | top 99.6% and 99.2%; engine 99.8% and 99.2% | S14, S13 |
 
-Runs are listed in [runs/runs.rst](runs/runs.rst), each with its record.
+Runs are listed in [runs/runs.rst](runs/runs.rst), each with its record. Pictures of the routed engine
+and its placement are in runs/.
 
 ## Status
 
@@ -48,41 +58,45 @@ Closed: the specification (`doc/interface.rst`, `doc/plan.rst`), the design revi
 (`doc/design_review.rst`), the bit-accurate reference model (`model/`) and its generated cases, the RTL
 of both levels, frozen at b79fa31 (see the plan's section on the RTL freeze; later RTL changes name their
 reason: fdfdf04 restructures the DCI collector's beat choice and counters after T4's timing report), the
-self-checking testbench with all twelve runs passing (engine mutants 27 of 30 since cases `copies` and
-`fourth`), constraints for both modes at both levels, the engine from RTL to GDS with its ECO stage and
-signed off (S6, and S8 after its via stage), the top from synthesis (T11) through its ECO and repair
-stage to GDS and signed off (S11, runs/seventh_pass.rst), and the project's layout checks on S11's
-outputs: flat timing (setup +8.3 ps, hold +5.0 ps), clock insertion (500.4 ps, skew 47.1 ps, tap spread
-9.6 ps), scan shift (18 of 18 chains intact), SLVT share and hold-buffer share, and `make signoff` in a
-clean checkout (S12 at 7f26f43, runs/eighth_pass.rst: both levels SIGNOFF PASS, databases identical to
-the signed-off ones, every layout check passing).
+self-checking testbench with all twelve runs passing, constraints for both modes at both levels, the
+engine from RTL to GDS with its ECO stage and signed off (S6, S8), the top from synthesis (T11) through
+its ECO and repair stage to GDS and signed off (S11), `make signoff` in a clean checkout (S12), the
+release bars at both levels on the signed-off databases with the lock compared (S13, S14,
+runs/ninth_pass.rst), the hand-off views with their reproduction of sign-off's slack (H1), and the
+integration notes (`doc/integration.rst`).
 
 Open, each with its reason:
 
+- Release 1.0: its run (S15, `make signoff RELEASE=1` from an empty build folder in a clean clone at
+  1b4bc1c with the lock beside it, then `make handoff`) rebuilds both levels from RTL and takes about
+  seven hours at 8 threads, longer than a working session; it is recorded in runs/ninth_pass.rst with
+  the stage it reached.
 - Sign-off's drc check runs its deck on 374 of the top's 1,870 windows and 36 of the engine's 180 (its
-  own sample of a fifth). Seven top draws (S11's and `--seed 1` to `6`) and sixteen engine draws (S8's
-  and seeds 1 to 15) found no marker beyond the rules that stock blocks break; together they checked
-  1,273 of the top's windows (the middle column between the engines nearly whole) and 149 of the
-  engine's (runs/eighth_pass.rst). The other 597 and 31 windows have not been checked, and the markers
-  in the stock rules (868,222 in S11's draw) are not judged.
-- The top's setup margin is thin: +8.3 ps at SS on `dci_ready` into the DCI collector's counters
-  (55% outside budget), and the hold margin +5.0 ps at FF in scan shift on `axi_wdata` into the AXI
-  registers.
+  own sample of a fifth). Seven top draws and the engine draws listed in runs/ninth_pass.rst found no
+  marker beyond the rules that stock blocks break. The windows that no draw has covered have not been
+  checked, and the markers in the stock rules (868,222 in S11's draw) are not judged.
+- The top's margins are thin: setup +8.3 ps at SS on `dci_ready` into the DCI collector's counters, and
+  hold +5.0 ps at FF in scan shift on `axi_wdata` into the AXI registers. What limits each and what
+  would raise it is in runs/ninth_pass.rst; each fix needs the top rebuilt.
+- The engine's ECO (E9, signed off in S6 and S8) was made before the ECO barred the flow's banned cells,
+  and holds 31 HB4xp67 hold buffers. It also needs a hand-kept list of cells around which nets are routed
+  again against DRT-1231 (`flow/polar_engine/eco_clear.txt`, one cell); the ECO stops (FLW-985) if a
+  listed cell is missing from the netlist. A query in its place and the top's cell options need the
+  engine rebuilt and both levels signed off again, which waits for another engine change.
+- The hand-off SDC counts port delays from sign-off's SS reference registers at every corner, so at FF
+  it reads port hold up to 2.6 ps lower than sign-off (H1).
 - Until 3da7efc the flat timing check read the stock Liberty files, with which 2,260 flops behind clock
   gates had no clock in scan shift and were not timed; earlier flat figures in the run records (T7, T11
   before S11) carry that gap.
-- The engine's ECO (E9, signed off in S6 and S8) was made before the ECO set the barred cells, and holds
-  31 HB4xp67 hold buffers; its make rule keeps the new ECO options off, and a rebuild gave E9 again
-  (same netlist and database, SPEF differing only in its date line).
-- The register files' clock pins arrive 7 to 25 ps ahead of the engine's flops, short of the plan's
-  40 ps.
 - In scan shift, OpenSTA in the flow drops the scan flops' D-pin checks once SE is held at 1, while
   sign-off times them; the top's ECO leaves `scan_en` free in that mode so that both are repaired.
-- The engine's ECO needs a hand-kept list of cells around which nets are routed again, against
-  DRT-1231 (`flow/polar_engine/eco_clear.txt`).
-- The engine is 2.6 times its planned size. `LIST_SIZE` = 4 is kept because the requirements fix the
-  macro count at 40; the count at other list sizes is in the runs table.
-- The top's own cell count was 30,392 at placement in T5, above the plan's 30,000 (29,943 synthesized; sign-off's size limit 45,000).
+- The engine is 2.6 times its planned size, and the block about 2.6 times the specification's 183,000
+  cells. `LIST_SIZE` = 4 is kept because the requirements fix the macro count at 40; the count at other
+  list sizes is in the runs table.
+- The top's own cell count was 30,392 at placement in T5, above the plan's 30,000 (29,943 synthesized;
+  sign-off's size limit 45,000).
+- The register files' timing and power views are typical only, so every slack, power and drop figure that
+  touches them is an estimate.
 
 ## Building and testing
 
@@ -99,17 +113,20 @@ It runs the lock, design, testbench and coverage checks of `signoff` at both lev
 top), the model's self-checks, the RTL checks, the engine flow through placement with its floorplan
 check, and `signoff run --early` on each level. The engine's flow runs beside sign-off's checks, the
 model and the RTL checks (`make -j 4`; `CI_JOBS`, 6 by default, sets sign-off's jobs), since they share
-no file.
+no file. `.ci/run` installs the tools that Debian packages (Icarus, Verilator, Yosys, make, Python 3)
+with apt-get where they are missing, and stops when OpenROAD, OpenSTA or `signoff` is missing.
 
 Other targets:
 
-    make signoff                 # both levels to GDS, sign-off at each level, then the layout checks
+    make signoff                 # both levels to GDS, sign-off at each level (--record), then the layout checks
     make polar_engine-eco        # engine to GDS with its ECO stage
     make polar_engine-final      # engine's ECO database with its register-file vias redrawn, and its GDS
     make pdcch_decoder-final     # top to GDS on the engine's views
     make pdcch_decoder-eco       # top's ECO rounds on the routed database
     make pdcch_decoder-eco-final # repairs on the ECO's routed database, which sign-off reads
-    make handoff                 # top's GDS, LEF, Liberty, netlist, SPEF and SDC in build/handoff
+    make handoff                 # hand-off views of both levels, flat reports and manifest in build/handoff
+    make signoff RELEASE=1       # as make signoff, with sign-off's release bars and the record compared
+    make report-register_file_lead  # engine register files' clock lead on sign-off's routed engine
     make pictures                # layout pictures of both levels under runs/
     python3 model/gen_cases.py   # regenerate tests/cases from the model
 

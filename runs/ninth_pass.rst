@@ -47,7 +47,8 @@ Hand-off (H1)
 ``make handoff`` now writes every view of the hand-over list from the signed-off databases and the
 sign-off outputs of S8 and S11 (engine LEF, GDS, Liberty at SS, TT and FF, netlist and SPEF; the top's
 GDS, LEF, Liberty at three corners, netlist, SPEF and one resolved SDC per mode; flat reports; the
-H-tree scripts; a manifest). Run H1 took 14 min at 4 threads, at most 6.1 GB a process. Sign-off's SS,
+H-tree scripts; a manifest). Run H1, at 83bdb9a with a clean tree, took 14 min at 4 threads, at most
+6.1 GB a process. Sign-off's SS,
 TT and FF extractions are byte-identical (one set of RC rules), so each level has one SPEF. The top's
 GDS already held the engine's layout, since the flow merges it; the merge step checked it (236 cells,
 eight instances of ``polar_engine`` with 609,745 shapes).

@@ -403,7 +403,7 @@ clock tree. A dash means the stage did not produce the figure.
    * - H1
      - both
      - ``make handoff`` on S8's and S11's outputs
-     - 22cd27d
+     - 83bdb9a
      - +8.3 (hand-off SDC, fresh OpenSTA)
      - 0
      - +2.4 (FF, scan shift; S11's +5.0 with SS references)

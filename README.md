@@ -22,32 +22,32 @@ beside it (S15), had not ended when this was written (see Status).
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock 983.04 MHz, engine | setup and hold met, SS (hold also FF), 5% OCV, 30/10 ps uncertainty | setup +26.4 ps, hold +8.8 ps, both modes | S8, S13 at 1b4bc1c |
-| core clock 983.04 MHz, top | as above | setup +8.3 ps (SS, func), hold +5.0 ps (FF, scan shift) | S11, S14 at 1b4bc1c |
-| AXI clock 491.52 MHz, divided and synchronous | met | worst setup captured by `axi_clk` +194.5 ps at SS | S11 |
-| scan shift 100 MHz | met | setup +3,851.9 ps at SS, hold +5.0 ps at FF | S11 |
-| flat timing, both levels | setup and hold met in both modes | setup +8.3 ps at SS, hold +5.0 ps at FF, every flop clocked | `check-flat_timing` on S8 and S11, S12 |
-| top I/O budgets | LLR 45% in and out, DCI 55%, AXI 50% of its period | set as specified in both modes; worst port setup +8.3 ps (`dci_ready`), output setup +70.9 ps | S11 |
-| engine port budgets | ours, from flat timing | 50% in and out; worst hop setup +79.6 ps (dispatch into `u_engine_3`), hold +39.7 ps (`u_engine_7` into the collector) | H1 on S8 and S11 |
-| full scan | every flop on a chain | 18 chains: 3,155 flops each in the engines, 2,715 and 2,716 in the top; 0 non-scan flops; all 18 intact in the shift simulation | `check-floorplan`, `check-scan_shift` on S11 |
-| clock gating | gated registers | 249 clock gates over 2,260 of the top's 5,431 flops; the engine has none | T11 variant final |
-| clock insertion to engine flops | at most 595 ps | 500.4 ps at SS | `check-clock_insertion` on S11 |
+| core clock 983.04 MHz, engine | setup and hold met, SS (hold also FF), 5% OCV, 30/10 ps uncertainty | setup +26.4 ps, hold +8.8 ps, both modes | S8 at 06ef05b, S13 at 1b4bc1c |
+| core clock 983.04 MHz, top | as above | setup +8.3 ps (SS, func), hold +5.0 ps (FF, scan shift) | S11 at 6986ae9, S14 at 1b4bc1c |
+| AXI clock 491.52 MHz, divided and synchronous | met | worst setup captured by `axi_clk` +194.5 ps at SS | S11, 6986ae9 |
+| scan shift 100 MHz | met | setup +3,851.9 ps at SS, hold +5.0 ps at FF | S11, 6986ae9 |
+| flat timing, both levels | setup and hold met in both modes | setup +8.3 ps at SS, hold +5.0 ps at FF, every flop clocked | `check-flat_timing` on S8 and S11 at 3da7efc, again in S12 (7f26f43) and H1 |
+| top I/O budgets | LLR 45% in and out, DCI 55%, AXI 50% of its period | set as specified in both modes; worst port setup +8.3 ps (`dci_ready`), output setup +70.9 ps | S11, 6986ae9 |
+| engine port budgets | ours, from flat timing | 50% in and out; worst hop setup +79.6 ps (dispatch into `u_engine_3`), hold +39.7 ps (`u_engine_7` into the collector) | H1 on S8 and S11, 83bdb9a |
+| full scan | every flop on a chain | 18 chains: 3,155 flops each in the engines, 2,715 and 2,716 in the top; 0 non-scan flops; all 18 intact in the shift simulation | `check-floorplan` at 4687286, `check-scan_shift` at 3da7efc, on S11 |
+| clock gating | gated registers | 249 clock gates over 2,260 of the top's 5,431 flops; the engine has none | T11 variant final (f8eb9af) |
+| clock insertion to engine flops | at most 595 ps | 500.4 ps at SS | `check-clock_insertion` on S11, 3da7efc |
 | clock skew, both levels | at most 100 ps | 47.1 ps at SS over 55,911 flops | same |
-| tap spread | at most 15 ps | 9.6 ps at SS, 7.9 ps at FF | same, H1 |
-| engine utilization | 53% | 53.8% | S8 |
-| channels between engines | at most 12 um | 10.02 um | `check-floorplan` on T11 variant final |
-| outline goals | engine at most 16,800 um2, top at most 183,000 um2 | 16,664 um2 (143.976 x 115.744 um), 180,591 um2 (330.168 x 546.968 um) | S13, S14 |
-| SRAM macros | 40 | 40 (one 128x64 and four 64x64 in each engine) | S8 |
-| SLVT share | at most 32% of cells per level | engine 13.3%, top 9.5% | `check-slvt_share` on E9 and T11 |
-| hold buffers | under 8% of cell area per level | engine 1.32%, top 4.44% | `check-hold_buffer_share` on E9 and T11 |
-| static IR drop | 3% per rail; we split it 0.5% engine, 2.5% top | engine 0.30%; top 1.65% VDD, 1.92% VSS | S8, S11 |
+| tap spread | at most 15 ps | 9.6 ps at SS, 7.9 ps at FF | same; FF in H1 |
+| engine utilization | 53% | 53.8% | S8, 06ef05b |
+| channels between engines | at most 12 um | 10.02 um | `check-floorplan` on T11 variant final, 4687286 |
+| outline goals | engine at most 16,800 um2, top at most 183,000 um2 | 16,664 um2 (143.976 x 115.744 um), 180,591 um2 (330.168 x 546.968 um) | S13, S14 at 1b4bc1c |
+| SRAM macros | 40 | 40 (one 128x64 and four 64x64 in each engine) | S8, 06ef05b |
+| SLVT share | at most 32% of cells per level | engine 13.3%, top 9.5% | `check-slvt_share` on E9 (1d93002) and T11 final (f8eb9af) |
+| hold buffers | under 8% of cell area per level | engine 1.32%, top 4.44% | `check-hold_buffer_share` on E9 and T11 final |
+| static IR drop | 3% per rail; we split it 0.5% engine, 2.5% top | engine 0.30%; top 1.65% VDD, 1.92% VSS | S8 (06ef05b), S11 (6986ae9) |
 | LLR return latency | at most 8 cycles | 8 at N = 128 and 512, every engine | `check-llr_latency`, b79fa31 |
 | decode cycles, N = 512, K = 164 | at most 1,800 | 1,624 | testbench workload run, b79fa31; S13 |
 | slot cycles, 80 decodings | at most 18,500 | 14,491 (17,822 with every return at 40 cycles) | same |
 | cells | about 183,000 (engine 21,000 planned, top 15,000) | engine 55,359 synthesized (limit 63,000), top 29,943 (limit 45,000) | S8, S11 |
 | power | | engine 48.4 mW, top 395.5 mW, at SS on the workload run | S8, S11 |
-| mutants | 85% and 70% | top 27 of 30 and 17 of 20; engine 27 of 30 and 18 of 20 | S14, S13 |
-| coverage, lines and branches | 90% | top 99.6% and 99.2%; engine 99.8% and 99.2% | S14, S13 |
+| mutants | 85% and 70% | top 27 of 30 and 17 of 20; engine 27 of 30 and 18 of 20 | S14, S13 at 1b4bc1c |
+| coverage, lines and branches | 90% | top 99.6% and 99.2%; engine 99.8% and 99.2% | S14, S13 at 1b4bc1c |
 
 Runs are listed in [runs/runs.rst](runs/runs.rst), each with its record. Pictures of the routed engine
 and its placement are in runs/.

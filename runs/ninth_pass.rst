@@ -41,6 +41,16 @@ project's home with the lock beside it, so the lock was compared too.
        hold +5.0 ps; coverage 99.6% and 99.2%; mutants 27 of 30 and 17 of 20; drc on S11's 374 windows
        (868,222 markers in the stock rules, none beyond)
 
+Where the lock was compared
+---------------------------
+
+* Compared against the lock with the outline goals (lock PASS): S13 and S14 in the project's home, and
+  S15 in its clone, which lies beside the lock folder.
+* Compared against the lock as it stood before the goals: the whole sign-offs in the project's home up
+  to S11 (S8 and S11 among them).
+* Not compared (lock N/A): S12, whose clone lay under the build cache with no lock beside it.
+
+
 Hand-off (H1)
 -------------
 
@@ -160,3 +170,12 @@ Hold, +5.0 ps at FF in ``scan_shift`` (S11, S14), from ``axi_wdata[26]`` to
   the 10 ps it used), or the AXI gated branch balanced about 20 ps earlier, which the worst setup path
   captured by the AXI clock (+194.5 ps at SS in S11) can afford, once the hold of paths launched there
   is checked. Both need the top's ECO and its sign-off again.
+
+More drc draws
+--------------
+
+Engine draws with ``--seed 16`` to ``23`` (``signoff run signoff/polar_engine.toml --only drc --seed N
+-j 3``, 7 to 8 minutes each, on S8's GDS beside the other runs) all passed, with no marker beyond the
+rules that stock blocks break. With S8's draw and seeds 1 to 15, the 24 draws cover 155 of the engine's
+180 windows (``scripts/drc_window_cover.py``); the eight new draws added 6 windows, since each draw
+shares 3 to 12 windows with every other. The 25 windows that no draw has covered stay unchecked.

@@ -179,3 +179,24 @@ Engine draws with ``--seed 16`` to ``23`` (``signoff run signoff/polar_engine.to
 rules that stock blocks break. With S8's draw and seeds 1 to 15, the 24 draws cover 155 of the engine's
 180 windows (``scripts/drc_window_cover.py``); the eight new draws added 6 windows, since each draw
 shares 3 to 12 windows with every other. The 25 windows that no draw has covered stay unchecked.
+
+S15: the release run from a clean clone
+---------------------------------------
+
+A clone of the project at 1b4bc1c was made beside the project's home, so that the lock folder lies
+beside it, with ``build/`` linked to an empty folder under the build cache, and ``make signoff
+RELEASE=1`` was started there at the default 8 threads (21:04). It builds both levels from RTL, signs
+each off with the release bars and the record compared, and runs the layout checks; ``make handoff``
+follows it.
+
+The engine came out as in E9 and S8, with every stage through its via stage done by 22:41. The base
+run's DEF and routed netlist, the final DEF and netlist, and the final GDS (``scripts/compare_gds.py``,
+dates left out) are equal to the signed-off ones. The synthesized netlist differs only in Yosys's
+``src`` attributes, which name the clone's path. The databases from global routing on are not equal
+byte for byte, although the DEFs written from them are.
+
+The engine's sign-off in the clone (``signoff run signoff/polar_engine.toml -j 8 --release``, 22:41 to
+about 23:00) gave **SIGNOFF PASS polar_engine, 29 checks**, with lock, goals and record PASS and the
+same figures as S13 (setup +26.4 ps, hold +8.8 ps, 16,664 um2, 48.4 mW). The engine's views for the top
+(Liberty at SS, TT and FF, LEF, insertion) written in the clone are equal to those the top was built
+and signed off with.

@@ -10,7 +10,7 @@ ports is specified in the interface specification.
 The figures below come from three runs. S11 is the top's sign-off of T11 (variant ``final``), S8 the
 engine's sign-off of E9 (variant ``final``), and "the flat check" is the project's ``flat_timing`` and
 ``clock_insertion`` checks on the outputs of both sign-offs. The flat check ran at 3da7efc, again in S12
-and again in ``make handoff``, each time with the same figures; its hop table comes from the last.
+and again in ``make handoff`` (run H1), each time with the same figures; its hop table comes from the last.
 
 Hand-off views
 --------------
@@ -466,7 +466,7 @@ The flat check reads the midpoint of early and late arrival with the derates:
 
 The resolved SDCs of the hand-off name the SS registers at every corner. At TT and FF, where sign-off
 picked other registers, a port path in a session with these SDCs moves by the difference of the two
-registers' arrivals. The reproduction that ``make handoff`` runs on the views of T11 and E9 reads at FF
+registers' arrivals. The reproduction that ``make handoff`` runs on the views of T11 and E9 (run H1) reads at FF
 a setup of +196.0 ps and a hold of +9.6 ps in ``func`` and a hold of +2.4 ps in ``scan_shift``, against
 +194.5, +12.0 and +5.0 ps in S11.
 
@@ -478,7 +478,7 @@ at TT and 135.3 ps at FF (``u_rate_recovery.u_gold_sequence.work_x1[29]`` at SS)
 an engine at R0; at R180 the spine-facing edge is west and the chain enters on the south edge.
 
 The slack below is the worst over the eight engines at the pins that each hop drives, setup at SS and
-hold at FF, from the hop table of the flat check on the outputs of S11 and S8; the hand-off's flat
+hold at FF, from the hop table of the flat check on the outputs of S11 and S8 (run H1); the hand-off's flat
 reports list every hop. The scan hops are constant in ``func`` and are timed in ``scan_shift``.
 
 .. list-table::

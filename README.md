@@ -98,6 +98,21 @@ Open, each with its reason:
 - The register files' timing and power views are typical only, so every slack, power and drop figure that
   touches them is an estimate.
 
+## Hand-off
+
+`make handoff` writes the hand-off into `build/handoff` from the signed-off databases and sign-off's
+outputs, and the integration notes (`doc/integration.rst`) describe it with the outline, pins, clock,
+power, resets, scan, timing contract and port budgets:
+
+- engine: abstract (LEF), GDS, Liberty at SS, TT and FF, netlist and SPEF;
+- top: GDS with the engines' layout, abstract, Liberty at SS, TT and FF, netlist, SPEF and one resolved
+  SDC per mode (`func`, `scan_shift`) that reads without sign-off's helper or the project's variables;
+- flat setup and hold reports of both levels with extracted parasitics, both modes at SS and FF, with
+  the tap arrivals and their spread, insertion, skew and the slack of every hop between the levels;
+- the H-tree scripts as the flow runs them, a report in which a fresh OpenSTA session on the hand-off's
+  files reproduces sign-off's slack (within 2.6 ps of S11 in H1), and a manifest with each file's
+  SHA-256 and the commit.
+
 ## Building and testing
 
 Tools needed, as installed on the chip machine: Yosys (with read_slang), Verilator, Icarus Verilog,

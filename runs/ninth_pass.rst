@@ -200,3 +200,7 @@ about 23:00) gave **SIGNOFF PASS polar_engine, 29 checks**, with lock, goals and
 same figures as S13 (setup +26.4 ps, hold +8.8 ps, 16,664 um2, 48.4 mW). The engine's views for the top
 (Liberty at SS, TT and FF, LEF, insertion) written in the clone are equal to those the top was built
 and signed off with.
+
+The top followed on the clone's engine views: synthesis to the tree by 23:11, global routing by 23:15,
+detailed routing 88 minutes (to 00:42), and the base run's report and GDS by 00:49. Its placed and
+tree databases, and its routed DEF and netlist, are equal to T11's. The ECO rounds started at 00:49.

@@ -174,11 +174,16 @@ Hold, +5.0 ps at FF in ``scan_shift`` (S11, S14), from ``axi_wdata[26]`` to
 More drc draws
 --------------
 
-Engine draws with ``--seed 16`` to ``23`` (``signoff run signoff/polar_engine.toml --only drc --seed N
+Engine draws with ``--seed 16`` to ``39`` (``signoff run signoff/polar_engine.toml --only drc --seed N
 -j 3``, 7 to 8 minutes each, on S8's GDS beside the other runs) all passed, with no marker beyond the
-rules that stock blocks break. With S8's draw and seeds 1 to 15, the 24 draws cover 155 of the engine's
-180 windows (``scripts/drc_window_cover.py``); the eight new draws added 6 windows, since each draw
-shares 3 to 12 windows with every other. The 25 windows that no draw has covered stay unchecked.
+rules that stock blocks break. With S8's draw and seeds 1 to 15, the 40 draws cover 159 of the engine's
+180 windows (``scripts/drc_window_cover.py``). Seeds 16 to 23 added 6 windows, 24 to 31 four and 32 to 39 none,
+so the sample seems never to pick the 21 windows that no draw has covered; they stay unchecked.
+
+Top draws with ``--seed 7``, ``8`` and ``9`` (``-j 4``, 67 to 70 minutes each, on S11's GDS beside
+S15) passed too, with 870,013 to 880,010 markers in the rules that stock blocks break and none beyond.
+With S11's draw and seeds 1 to 6, the ten draws cover 1,471 of the top's 1,870 windows (1,273 after
+seven draws); 100 windows lie in every draw. The 399 windows that no draw has covered stay unchecked.
 
 S15: the release run from a clean clone
 ---------------------------------------

@@ -72,9 +72,11 @@ Open, each with its reason:
   seven hours at 8 threads, longer than a working session; it is recorded in runs/ninth_pass.rst with
   the stage it reached.
 - Sign-off's drc check runs its deck on 374 of the top's 1,870 windows and 36 of the engine's 180 (its
-  own sample of a fifth). Seven top draws and the engine draws listed in runs/ninth_pass.rst found no
-  marker beyond the rules that stock blocks break. The windows that no draw has covered have not been
-  checked, and the markers in the stock rules (868,222 in S11's draw) are not judged.
+  own sample of a fifth). Ten top draws (S11's and `--seed 1` to `9`) and forty engine draws (S8's and
+  seeds 1 to 39) found no marker beyond the rules that stock blocks break; together they checked 1,471
+  of the top's windows and 159 of the engine's (runs/ninth_pass.rst). The other 399 and 21 windows have
+  not been checked (the last eight engine draws added none), and the markers in the stock rules
+  (868,222 in S11's draw) are not judged.
 - The top's margins are thin: setup +8.3 ps at SS on `dci_ready` into the DCI collector's counters, and
   hold +5.0 ps at FF in scan shift on `axi_wdata` into the AXI registers. What limits each and what
   would raise it is in runs/ninth_pass.rst; each fix needs the top rebuilt.

@@ -209,3 +209,9 @@ and signed off with.
 The top followed on the clone's engine views: synthesis to the tree by 23:11, global routing by 23:15,
 detailed routing 88 minutes (to 00:42), and the base run's report and GDS by 00:49. Its placed and
 tree databases, and its routed DEF and netlist, are equal to T11's. The ECO rounds started at 00:49.
+
+The ECO's rounds 0 to 3 took 4 minutes and round 4 (every net routed again, 12,613 markers to 0) ran
+from 00:52 to about 02:27. Every round's database, and the ECO's final database, DEF and netlist, are
+equal to T11's variant ``eco`` (MD5). At this record's commit the run was writing the ECO's report and
+GDS; the stage ``eco-final``, the top's sign-off with the release bars and the layout checks were still
+to come, and ``make handoff`` follows them. Its outcome goes into the next record.

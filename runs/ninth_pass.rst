@@ -212,6 +212,8 @@ tree databases, and its routed DEF and netlist, are equal to T11's. The ECO roun
 
 The ECO's rounds 0 to 3 took 4 minutes and round 4 (every net routed again, 12,613 markers to 0) ran
 from 00:52 to about 02:27. Every round's database, and the ECO's final database, DEF and netlist, are
-equal to T11's variant ``eco`` (MD5). At this record's commit the run was writing the ECO's report and
-GDS; the stage ``eco-final``, the top's sign-off with the release bars and the layout checks were still
-to come, and ``make handoff`` follows them. Its outcome goes into the next record.
+equal to T11's variant ``eco`` (MD5), and its GDS is equal once the date records are left out
+(15,879,958 records). The run was stopped at 02:32, as the stage ``eco-final`` began, because the
+working session had to end; that stage's partial results were removed. Still to run, with ``make
+signoff RELEASE=1`` in the same clone and build folder: ``eco-final``, the top's sign-off with the
+release bars, the layout checks, and then ``make handoff``.

@@ -412,14 +412,14 @@ clock tree. A dash means the stage did not produce the figure.
      - every view of the hand-over list; reproduction within 2.6 ps of S11; hop table, no hop tight
    * - S15
      - both
-     - ``make signoff RELEASE=1`` in a clean clone beside the lock, empty build folder (still running)
+     - ``make signoff RELEASE=1`` in a clean clone beside the lock, empty build folder; stopped at the start of eco-final for the session's end
      - 1b4bc1c
      - +26.4 (engine, SS)
      - 0
      - +8.8 (engine, FF)
      - \-
      - 0 beyond stock rules (engine)
-     - engine SIGNOFF PASS with the release bars, 29 checks; engine and top equal to E9 and T11 through the top's ECO; eco-final, top sign-off and layout checks not reached at the record's commit
+     - engine SIGNOFF PASS with the release bars, 29 checks; engine and top equal to E9 and T11 through the top's ECO; eco-final, top sign-off and layout checks still to run
 
 Records: ``engine_first_synthesis.rst`` (E1 to E5), ``top_first_placement.rst`` (T1, T2), ``mutants_first.rst`` (M1),
 ``mutants_second.rst`` (M2), ``engine_first_route.rst`` (E6, S1), ``top_first_route.rst`` (T3, T4),

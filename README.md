@@ -17,7 +17,8 @@ SIGNOFF PASS under `--release` with 29 checks (S13). The project's own layout ch
 outputs, and `make signoff` from a clean checkout (S12) rebuilt the signed-off databases exactly.
 Release 1.0 is not declared yet: its run, `make signoff RELEASE=1` in a clean clone with the lock
 beside it (S15), had rebuilt the engine (SIGNOFF PASS under the release bars) and the top through its
-ECO, each equal to the signed-off databases, but had not ended when this was written (see Status).
+ECO, each equal to the signed-off databases, and was stopped there for the end of a working session
+(see Status).
 
 ## Targets and results
 
@@ -70,9 +71,9 @@ Open, each with its reason:
 
 - Release 1.0: its run (S15, `make signoff RELEASE=1` from an empty build folder in a clean clone at
   1b4bc1c with the lock beside it, then `make handoff`) rebuilds both levels from RTL and takes about
-  eight hours at 8 threads. When this was written it had signed off the engine with the release bars
-  and rebuilt the top through its ECO, equal to T11's; the eco-final stage, the top's sign-off, the
-  layout checks and the hand-off were still to run (runs/ninth_pass.rst).
+  eight hours at 8 threads, longer than a working session. It signed off the engine with the release
+  bars and rebuilt the top through its ECO, equal to T11's, and was stopped there; the eco-final stage,
+  the top's sign-off, the layout checks and the hand-off are still to run (runs/ninth_pass.rst).
 - Sign-off's drc check runs its deck on 374 of the top's 1,870 windows and 36 of the engine's 180 (its
   own sample of a fifth). Ten top draws (S11's and `--seed 1` to `9`) and forty engine draws (S8's and
   seeds 1 to 39) found no marker beyond the rules that stock blocks break; together they checked 1,471

@@ -214,6 +214,50 @@ The ECO's rounds 0 to 3 took 4 minutes and round 4 (every net routed again, 12,6
 from 00:52 to about 02:27. Every round's database, and the ECO's final database, DEF and netlist, are
 equal to T11's variant ``eco`` (MD5), and its GDS is equal once the date records are left out
 (15,879,958 records). The run was stopped at 02:32, as the stage ``eco-final`` began, because the
-working session had to end; that stage's partial results were removed. Still to run, with ``make
-signoff RELEASE=1`` in the same clone and build folder: ``eco-final``, the top's sign-off with the
-release bars, the layout checks, and then ``make handoff``.
+working session had to end; that stage's partial results were removed.
+
+The next session ran ``make signoff RELEASE=1`` again in the same clone and build folder, with the
+tracked files set to an older date than the build results (their content unchanged), so that make took
+up where the run had stopped (02:53, 8 threads). It ran the engine's sign-off once more (**SIGNOFF
+PASS polar_engine, 29 checks**, lock, goals and record PASS, by 03:10), then ``eco-final`` (03:10 to
+04:22, at most 28.6 GB in detailed routing). Its round database, the final database, DEF, netlist and
+fill SDC are equal to T11's variant ``final`` by MD5; the SPEF differs only in its date line and its
+last line's newline, and the GDS is equal once the date records are left out (15,886,229 records).
+
+The top's sign-off with the release bars (``signoff run signoff/pdcch_decoder.toml -j 8 --release``,
+04:22 to 05:08) gave **SIGNOFF PASS pdcch_decoder, 30 checks**, with lock, goals (180,591 um2, at most
+183,000), levels and record PASS. Every figure and check text in its report equals S14's but the
+simulation times, the folders named and the checksums of the GDS files (dates) and of the synthesized
+netlists (Yosys's ``src`` attributes name the clone's path): setup +8.3 ps, hold +5.0 ps, coverage
+99.6% and 99.2%, mutants 27 of 30 and 17 of 20. The engine's report equals S13's in the same way.
+
+The layout checks followed (05:08 to 05:27) and passed: floorplan at both levels (engine utilization
+53.8%, channels 10.02 um, 18 chains with 0 non-scan flops), SLVT share 13.3% and 9.5%, hold buffers
+1.32% and 4.44% of cell area, insertion 500.4 ps, skew 47.1 ps, tap spread 9.6 ps, flat timing +8.3 ps
+setup and +5.0 ps hold, and all 18 chains shifting intact. Excerpt: ``runs/excerpts/release_S15.txt``.
+
+The clone was then brought to c40115f (``git pull`` from the project's home, fast-forward), whose
+commits after 1b4bc1c change no RTL, constraint, flow configuration or sign-off configuration (``git
+diff --stat 1b4bc1c c40115f``: documents, run records, hand-off scripts, the picture rule, one report
+target, and the report options of ``flat_timing.py`` and ``clock_insertion.py`` with their shared
+module). The tracked files were set to the old date again; ``make -n handoff`` then listed only
+hand-off steps. ``make -k checks-layout`` at c40115f passed with the same figures (05:43 to 05:54).
+
+Hand-off on S15 (H2)
+--------------------
+
+``make handoff HANDOFF_SIGNOFF_RUN=S15`` in the release clone at c40115f (05:27 to 05:41, clean tree)
+wrote the 38 files of the hand-off with their manifest. The merged GDS, the resolved SDC of each mode
+and the reproduction passed their checks, and a fresh OpenSTA session on the hand-off's files gave
+the same figures against S15 as H1 against S11 (setup +8.3 ps at SS in ``func``, hold within 2.6 ps
+of sign-off at FF). Against H1's manifest, every file has the same SHA-256 except both GDS files, equal
+once the date records are left out (``scripts/compare_gds.py``), both SPEF files, which differ only in
+their date line, and the reproduction report, which names S15 for S11.
+
+Release 1.0
+-----------
+
+S15 and H2 sign release 1.0: both levels rebuilt from RTL in a clean clone with the lock beside it,
+SIGNOFF PASS with the release bars at both levels, every layout check passing, and the hand-off built
+from the release run's outputs. The README declares it, with the commit tagged ``v1.0``.
+

@@ -412,15 +412,25 @@ clock tree. A dash means the stage did not produce the figure.
      - every view of the hand-over list; reproduction within 2.6 ps of S11; hop table, no hop tight
    * - S15
      - both
-     - ``make signoff RELEASE=1`` in a clean clone beside the lock, empty build folder; stopped at the start of eco-final for the session's end
+     - ``make signoff RELEASE=1`` in a clean clone beside the lock, empty build folder; stopped at the start of eco-final for one session's end, resumed there in the next
      - 1b4bc1c
-     - +26.4 (engine, SS)
+     - +8.3 (top), +26.4 (engine)
      - 0
-     - +8.8 (engine, FF)
+     - +5.0 (top, FF, scan shift), +8.8 (engine)
      - \-
-     - 0 beyond stock rules (engine)
-     - engine SIGNOFF PASS with the release bars, 29 checks; engine and top equal to E9 and T11 through the top's ECO; eco-final, top sign-off and layout checks still to run
+     - 0 beyond stock rules (374 and 36 windows)
+     - release 1.0: SIGNOFF PASS with the release bars at both levels (engine 29 checks, top 30), lock, goals and record PASS; layouts and netlists equal to E9/S8 and T11/S11; six layout checks PASS (again at c40115f)
+   * - H2
+     - both
+     - ``make handoff HANDOFF_SIGNOFF_RUN=S15`` in the release clone
+     - c40115f
+     - +8.3 (hand-off SDC, fresh OpenSTA)
+     - 0
+     - +2.4 (FF, scan shift; S15's +5.0 with SS references)
+     - \-
+     - \-
+     - 38 files; reproduction within 2.6 ps of S15; files equal to H1's but for dates and the run named
 
 Records: ``engine_first_synthesis.rst`` (E1 to E5), ``top_first_placement.rst`` (T1, T2), ``mutants_first.rst`` (M1),
 ``mutants_second.rst`` (M2), ``engine_first_route.rst`` (E6, S1), ``top_first_route.rst`` (T3, T4),
-``second_pass.rst`` (E8, S4, T5), ``third_pass.rst`` (E9, S5, S6, T5 trials, T6), ``fourth_pass.rst`` (T7, S7, T8), ``fifth_pass.rst`` (S8, T9, T10), ``sixth_pass.rst`` (T11, S9, T11 final), ``seventh_pass.rst`` (S10, S11, flat timing), ``eighth_pass.rst`` (S12, drc draws), ``ninth_pass.rst`` (S13, S14, H1, S15, margins, drc draws).
+``second_pass.rst`` (E8, S4, T5), ``third_pass.rst`` (E9, S5, S6, T5 trials, T6), ``fourth_pass.rst`` (T7, S7, T8), ``fifth_pass.rst`` (S8, T9, T10), ``sixth_pass.rst`` (T11, S9, T11 final), ``seventh_pass.rst`` (S10, S11, flat timing), ``eighth_pass.rst`` (S12, drc draws), ``ninth_pass.rst`` (S13, S14, H1, S15, H2, margins, drc draws).

@@ -10,22 +10,18 @@ placed eight times, with one 128x64 channel buffer and four 64x64 path memories 
 
 ![Routed top (T11 variant final, signed off in S11): the H-tree in red, the register trees in orange and the top's own cells in grey, over the eight engine outlines](runs/pdcch_decoder_route.png)
 
-Both levels are signed off, and both pass sign-off's release bars on the signed-off databases with the
-lock compared. The top: SIGNOFF PASS with all 29 checks (run S11 on T11, variant `final`), and SIGNOFF
-PASS under `--release` (S14, 30 checks: lock, goals and record compared). The engine: SIGNOFF PASS (S8 on E9), and
-SIGNOFF PASS under `--release` with 29 checks (S13). The project's own layout checks pass on S11's
-outputs, and `make signoff` from a clean checkout (S12) rebuilt the signed-off databases exactly.
-Release 1.0 is not declared yet: its run, `make signoff RELEASE=1` in a clean clone with the lock
-beside it (S15), had rebuilt the engine (SIGNOFF PASS under the release bars) and the top through its
-ECO, each equal to the signed-off databases, and was stopped there for the end of a working session
-(see Status).
+Release 1.0 (tag `v1.0`): both levels rebuilt from RTL in a clean clone with an empty build folder
+and signed off with sign-off's release bars (run S15): SIGNOFF PASS for the engine (29 checks) and the
+top (30 checks), with lock, goals and record compared, and every project layout check passing. The
+rebuilt layouts and netlists equal the signed-off ones (S8, S11), and the hand-off was built from
+S15's outputs (H2). See Release 1.0 below.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock 983.04 MHz, engine | setup and hold met, SS (hold also FF), 5% OCV, 30/10 ps uncertainty | setup +26.4 ps, hold +8.8 ps, both modes | S8 at 06ef05b, S13 at 1b4bc1c |
-| core clock 983.04 MHz, top | as above | setup +8.3 ps (SS, func), hold +5.0 ps (FF, scan shift) | S11 at 6986ae9, S14 at 1b4bc1c |
+| core clock 983.04 MHz, engine | setup and hold met, SS (hold also FF), 5% OCV, 30/10 ps uncertainty | setup +26.4 ps, hold +8.8 ps, both modes | S8 at 06ef05b; S13, S15 at 1b4bc1c |
+| core clock 983.04 MHz, top | as above | setup +8.3 ps (SS, func), hold +5.0 ps (FF, scan shift) | S11 at 6986ae9; S14, S15 at 1b4bc1c |
 | AXI clock 491.52 MHz, divided and synchronous | met | worst setup captured by `axi_clk` +194.5 ps at SS | S11, 6986ae9 |
 | scan shift 100 MHz | met | setup +3,851.9 ps at SS, hold +5.0 ps at FF | S11, 6986ae9 |
 | flat timing, both levels | setup and hold met in both modes | setup +8.3 ps at SS, hold +5.0 ps at FF, every flop clocked | `check-flat_timing` on S8 and S11 at 3da7efc, again in S12 (7f26f43) and H1 |
@@ -38,7 +34,7 @@ ECO, each equal to the signed-off databases, and was stopped there for the end o
 | tap spread | at most 15 ps | 9.6 ps at SS, 7.9 ps at FF | same; FF in H1 |
 | engine utilization | 53% | 53.8% | S8, 06ef05b |
 | channels between engines | at most 12 um | 10.02 um | `check-floorplan` on T11 variant final, 4687286 |
-| outline goals | engine at most 16,800 um2, top at most 183,000 um2 | 16,664 um2 (143.976 x 115.744 um), 180,591 um2 (330.168 x 546.968 um) | S13, S14 at 1b4bc1c |
+| outline goals | engine at most 16,800 um2, top at most 183,000 um2 | 16,664 um2 (143.976 x 115.744 um), 180,591 um2 (330.168 x 546.968 um) | S13, S14, S15 at 1b4bc1c |
 | SRAM macros | 40 | 40 (one 128x64 and four 64x64 in each engine) | S8, 06ef05b |
 | SLVT share | at most 32% of cells per level | engine 13.3%, top 9.5% | `check-slvt_share` on E9 (1d93002) and T11 final (f8eb9af) |
 | hold buffers | under 8% of cell area per level | engine 1.32%, top 4.44% | `check-hold_buffer_share` on E9 and T11 final |
@@ -64,16 +60,11 @@ self-checking testbench with all twelve runs passing, constraints for both modes
 engine from RTL to GDS with its ECO stage and signed off (S6, S8), the top from synthesis (T11) through
 its ECO and repair stage to GDS and signed off (S11), `make signoff` in a clean checkout (S12), the
 release bars at both levels on the signed-off databases with the lock compared (S13, S14,
-runs/ninth_pass.rst), the hand-off views with their reproduction of sign-off's slack (H1), and the
-integration notes (`doc/integration.rst`).
+runs/ninth_pass.rst), the hand-off views with their reproduction of sign-off's slack (H1), the
+integration notes (`doc/integration.rst`), and release 1.0 from a clean clone (S15, H2).
 
 Open, each with its reason:
 
-- Release 1.0: its run (S15, `make signoff RELEASE=1` from an empty build folder in a clean clone at
-  1b4bc1c with the lock beside it, then `make handoff`) rebuilds both levels from RTL and takes about
-  eight hours at 8 threads, longer than a working session. It signed off the engine with the release
-  bars and rebuilt the top through its ECO, equal to T11's, and was stopped there; the eco-final stage,
-  the top's sign-off, the layout checks and the hand-off are still to run (runs/ninth_pass.rst).
 - Sign-off's drc check runs its deck on 374 of the top's 1,870 windows and 36 of the engine's 180 (its
   own sample of a fifth). Ten top draws (S11's and `--seed 1` to `9`) and forty engine draws (S8's and
   seeds 1 to 39) found no marker beyond the rules that stock blocks break; together they checked 1,471
@@ -102,6 +93,33 @@ Open, each with its reason:
   sign-off's size limit 45,000).
 - The register files' timing and power views are typical only, so every slack, power and drop figure that
   touches them is an estimate.
+
+## Release 1.0
+
+Release 1.0 is the commit tagged `v1.0`. The release run built commit 1b4bc1c; the commits from there
+to `v1.0` change documents, run records, the hand-off scripts, the layout-picture rule, one report
+target and the report options of the flat timing and clock insertion checks, and no RTL, constraint,
+flow configuration or sign-off configuration (`git diff --stat 1b4bc1c v1.0`).
+
+The runs that sign it (records in runs/ninth_pass.rst, excerpt in runs/excerpts/release_S15.txt):
+
+- S15: `make signoff RELEASE=1` in a clean clone at 1b4bc1c with the lock beside it and an empty build
+  folder, at 8 threads. It ran over two working sessions: stopped at the start of the top's eco-final
+  stage, it was started again in the same clone and build folder and make took up there. The engine:
+  SIGNOFF PASS with 29 checks; the top: SIGNOFF PASS with 30 checks; both under `--release`, with lock,
+  goals and record PASS and the same figures as S13 and S14. All six layout checks passed (floorplan,
+  SLVT share, hold-buffer share, clock insertion, flat timing, scan shift). The rebuilt DEFs, netlists
+  and GDS equal those that S8 and S11 signed off (GDS with the date records left out).
+- The layout checks again at c40115f in the same clone, with the check scripts of the release: all
+  PASS with the same figures.
+- H2: `make handoff HANDOFF_SIGNOFF_RUN=S15` at c40115f in the same clone, 14 minutes: the 38 files of
+  the hand-off below with their manifest. A fresh OpenSTA session on its files reproduces S15 within
+  2.6 ps; its files equal H1's but for the date lines of the GDS and SPEF files and the run named in the
+  reproduction report.
+- The test command (`make ci`) passed in CI at c40115f in 1,186 seconds.
+
+The hand-off is listed under Hand-off, and what stays open at release 1.0 is the list under Status, each
+item with its figures and reason. No locked limit was found to misstate the requirements.
 
 ## Hand-off
 

@@ -98,8 +98,9 @@ Open, each with its reason:
 
 Release 1.0 is the commit tagged `v1.0`. The release run built commit 1b4bc1c; the commits from there
 to `v1.0` change documents, run records, the hand-off scripts, the layout-picture rule, one report
-target and the report options of the flat timing and clock insertion checks, and no RTL, constraint,
-flow configuration or sign-off configuration (`git diff --stat 1b4bc1c v1.0`).
+target, and the reports that the flat timing and clock insertion checks write for the hand-off (their
+verdicts unchanged), and no RTL, constraint, flow configuration or sign-off configuration (`git diff
+--stat 1b4bc1c v1.0`).
 
 The runs that sign it (records in runs/ninth_pass.rst, excerpt in runs/excerpts/release_S15.txt):
 

@@ -185,6 +185,12 @@ S15) passed too, with 870,013 to 880,010 markers in the rules that stock blocks 
 With S11's draw and seeds 1 to 6, the ten draws cover 1,471 of the top's 1,870 windows (1,273 after
 seven draws); 100 windows lie in every draw. The 399 windows that no draw has covered stay unchecked.
 
+Two more top draws, ``--seed 10`` and ``11`` (``-j 4`` each, side by side, 05:30 to 06:51, 69 and 72
+minutes, about 3 GB each, on S11's GDS in the project's home while the release clone ran its hand-off),
+passed with 872,440 and 879,466 markers in the rules that stock blocks break and none beyond. The twelve
+draws cover 1,573 of the top's 1,870 windows (84.1%); 97 windows lie in every draw. The 297 windows that
+no draw has covered stay unchecked.
+
 S15: the release run from a clean clone
 ---------------------------------------
 

@@ -188,8 +188,16 @@ seven draws); 100 windows lie in every draw. The 399 windows that no draw has co
 Two more top draws, ``--seed 10`` and ``11`` (``-j 4`` each, side by side, 05:30 to 06:51, 69 and 72
 minutes, about 3 GB each, on S11's GDS in the project's home while the release clone ran its hand-off),
 passed with 872,440 and 879,466 markers in the rules that stock blocks break and none beyond. The twelve
-draws cover 1,573 of the top's 1,870 windows (84.1%); 97 windows lie in every draw. The 297 windows that
-no draw has covered stay unchecked.
+draws cover 1,573 of the top's 1,870 windows (84.1%); 97 windows lie in every draw.
+
+Three draws with seeds 12, 13 and 14, started side by side at 06:54, stopped at 07:00 without a result:
+the build disk filled while they cut their window GDS files (about 4.7 GB a draw), and each ended with
+``No space left on device`` (errno 28). Their folders were removed, along with the top's superseded flow
+variants from T5 to T10 (about 7.7 GB; the flow's ``base``, ``eco`` and ``final`` were kept), and seeds 12
+and 13 were drawn again at ``-j 7`` each (07:25 to 08:08, 42 and 43 minutes). Both passed, with 872,758
+and 875,825 markers in the rules that stock blocks break and none beyond. Seed 14 was not drawn again.
+The fourteen draws cover 1,647 of the top's 1,870 windows (88.1%); 95 windows lie in every draw. The 223
+windows that no draw has covered stay unchecked.
 
 S15: the release run from a clean clone
 ---------------------------------------

@@ -66,9 +66,9 @@ integration notes (`doc/integration.rst`), and release 1.0 from a clean clone (S
 Open, each with its reason:
 
 - Sign-off's drc check runs its deck on 374 of the top's 1,870 windows and 36 of the engine's 180 (its
-  own sample of a fifth). Twelve top draws (S11's and `--seed 1` to `11`) and forty engine draws (S8's
+  own sample of a fifth). Fourteen top draws (S11's and `--seed 1` to `13`) and forty engine draws (S8's
   and seeds 1 to 39) found no marker beyond the rules that stock blocks break; together they checked
-  1,573 of the top's windows and 159 of the engine's (runs/ninth_pass.rst). The other 297 and 21 windows have
+  1,647 of the top's windows and 159 of the engine's (runs/ninth_pass.rst). The other 223 and 21 windows have
   not been checked (the last eight engine draws added none), and the markers in the stock rules
   (868,222 in S11's draw) are not judged.
 - The top's margins are thin: setup +8.3 ps at SS on `dci_ready` into the DCI collector's counters, and

@@ -253,7 +253,7 @@ setup and +5.0 ps hold, and all 18 chains shifting intact. Excerpt: ``runs/excer
 The clone was then brought to c40115f (``git pull`` from the project's home, fast-forward), whose
 commits after 1b4bc1c change no RTL, constraint, flow configuration or sign-off configuration (``git
 diff --stat 1b4bc1c c40115f``: documents, run records, hand-off scripts, the picture rule, one report
-target, and the report options of ``flat_timing.py`` and ``clock_insertion.py`` with their shared
+target, and the report options of ``flat_timing.py`` and ``clock_insertion.py`` with their common
 module). The tracked files were set to the old date again; ``make -n handoff`` then listed only
 hand-off steps. ``make -k checks-layout`` at c40115f passed with the same figures (05:43 to 05:54).
 

@@ -259,6 +259,145 @@ The 3% static IR-drop limit per rail is shared by the levels because their drops
 0.63 V) to the engine and 2.5% (15.8 mV) to the top, which carries the whole current from the bumps.
 IR analysis uses 1.2 mW per 64x64 macro and 1.8 mW per 128x64 macro.
 
+Clock gating in the engine
+--------------------------
+
+Release 1.0 has no clock gate in the engine, and the engines draw 387 of the block's 395.5 mW at SS on
+the workload run (sign-off run S15). Sign-off's figures for one engine:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - group
+     - mW
+     - content
+   * - macro
+     - 33.76
+     - 27.2 on the register files' clock pins, 6.6 from the macro estimates of the IR plan
+   * - clock
+     - 6.42
+     - tree buffers
+   * - sequential
+     - 5.90
+     - 6,310 flops
+   * - combinational
+     - 2.32
+     -
+   * - total
+     - 48.39
+     - leakage 1.24 included in the groups
+
+The register files' view charges 1.345 pJ on each edge of ``rclk`` and of ``wclk``, read or not, which
+is 2.64 mW per clock pin at 983.04 MHz. On the workload run the channel buffer reads in 7.7% of the
+cycles and writes in 3.7%, and each path memory reads in 27.4% and writes in 13.9%.
+
+We gate the register files' clocks and the register groups that hold for many cycles. Every gate is an
+``ICGx1_ASAP7_75t_R`` in ``rtl/clock_gate.v``, with the group's own enable on ``ENA`` and the engine's
+``scan_en`` on ``SE``, so every gate is open in scan shift. The gated registers lose their hold muxes and
+keep their names, and every flop stays on the engine's two scan chains. Ports and the registers that
+face them stay on the free clock, so the port budgets and the chain hops keep their clock arrival.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 10 8 34 20
+
+   * - group (module)
+     - flops
+     - gates
+     - enable, and its source
+     - expected saving (mW)
+   * - channel buffer read clock (``channel_buffer``)
+     - macro
+     - 1
+     - ``cb_ren``, one gate after the engine control's flops
+     - 2.44
+   * - channel buffer write clock (``channel_buffer``)
+     - macro
+     - 1
+     - ``cb_wen``, a rate recovery flop
+     - 2.55
+   * - path memory read and write clocks (``path_memory``)
+     - 4 macros
+     - 8
+     - ``mem_ren`` and ``mem_wen``, one gate after the engine control's flops
+     - 16.8
+   * - decode request (``list_decoder``)
+     - 108
+     - 1
+     - ``start && !busy``
+     - 0.1
+   * - descriptors of the two halves (``engine_halves``)
+     - 262
+     - 2
+     - ``dispatch_valid`` and the half, both port flops
+     - 0.2
+   * - partial-sum slots (``partial_sum``)
+     - 992
+     - 31
+     - ``beta_valid``, level and word, one per level and word, from the engine control's flops
+     - 0.8
+   * - leaf slots (``leaf_update``)
+     - 256
+     - 1
+     - ``slot_write``
+     - 0.2
+   * - low words of the update stage (``llr_update``)
+     - 256
+     - 1
+     - ``xbar_valid && !xbar_hi``
+     - 0.2
+   * - upstream FIFO entries (``chain_stage``)
+     - 390
+     - 6
+     - ``in_valid`` and the write pointer
+     - 0.4
+   * - combining and write stages (``rate_recovery``)
+     - 230
+     - 2
+     - ``s1_valid``; ``s2_write || second_pending``
+     - 0.2
+
+The register files' figures follow from the activities above, 2.64 mW per pin times the idle share.
+Those of the flops assume that a gated flop saves its clock pin's share of the sequential group (about
+0.8 uW at 983.04 MHz) and of the leaf buffers above it, times its idle share. The engine should then
+draw about 24 mW, and the block about 200 mW, under the targets of 26 mW and 220 mW. Measured figures
+replace these in the run records.
+
+Groups left on the free clock:
+
+* The CRC check's path registers (parity, fail flag, RNTI match and payload) take their view every
+  cycle, so they have no hold to turn into an enable.
+* The leaf state (``alpha4`` to ``bits``), the high words of the update stage, the path metrics and the
+  pointer table also load every cycle.
+* Port flops and the result chain's output register, which face the engine's ports.
+* Groups of a few flops, where a gate and its tree cost more than they save.
+
+Clock tree. The gates are sinks of the engine's tree, and each gated net gets a tree of its own below
+its gate. The builder places a gate earlier in the tree by the delay of its branch, and after the tree
+the flops' arrival is measured branch by branch. The engine's tree must keep its flops within its 25 ps
+share of the skew and its insertion within the plan's 300 ps. The register files' gates take the place
+of the clock buffer that each register file has in release 1.0. They leave the clock net while the tree
+is built, stand beside their macro's clock pins, and join the tree net that brings the pins nearest to
+40 ps ahead of the flops' mean arrival. A gate adds about the delay of that buffer, so the lead stays as
+built in release 1.0, between 10 ps after and 30 ps before the flops' mean at SS. The hold that the
+register files' inputs need is then unchanged.
+
+Timing. Each enable must reach its gate ahead of the gate's own clock edge, which comes about one gate
+and one branch earlier than the flops' edge (about 60 to 100 ps at SS, against 26.4 ps of setup slack
+at the engine's worst endpoint in release 1.0). Every enable in the table comes from one or two gates
+after a flop. A gate on the worst setup paths would be left out and named here. The chain hops keep
+their hold budgets, because their registers stay on the free clock.
+
+Scan and reset. ``SE`` opens every gate while ``scan_en`` is high, so the chains shift through gated
+flops as before. In capture the gates follow the function's enables. No gated register has a reset, and
+each gate passes the clock during reset exactly when the hold mux would have loaded. The engine still
+does not read ``scan_mode``, because the top's test gates already hold ``scan_en`` low outside scan.
+
+Outline. The hold muxes go and the gates come in, so the engine's cell area is recorded at synthesis and
+placement before and after. If it falls, the outline is derived again at 53% utilization, and the top's
+from the new engine outline (spine 40 um, channels at most 12 um, equal north and south bands).
+
 Timing
 ------
 

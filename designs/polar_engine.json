@@ -1,6 +1,7 @@
 {
   "top": "polar_engine",
   "files": [
+    "rtl/clock_gate.v",
     "rtl/path_memory.v",
     "rtl/channel_buffer.v",
     "rtl/gold_sequence.v",

@@ -19,7 +19,9 @@ module chain_stage (
   input  wire        local_valid,
   input  wire        local_last,
   input  wire [63:0] local_data,
-  output wire        local_accept
+  output wire        local_accept,
+
+  input  wire        scan_en
 );
 
   // Once the stop register rises, up to three more beats are written here: they were launched before the
@@ -50,7 +52,7 @@ module chain_stage (
   end
 
   // UPSTREAM FIFO
-  reg [64:0] entries [0:DEPTH-1];
+  wire [64:0] entries [0:DEPTH-1];
   reg [2:0]  write_pointer;
   reg [2:0]  read_pointer;
   reg [2:0]  count;
@@ -61,11 +63,26 @@ module chain_stage (
 
   wire [2:0]  count_next = count + {2'd0, in_valid} - {2'd0, pop};
 
-  always @(posedge clk) begin
-    if (in_valid) begin
-      entries[write_pointer] <= {in_last, in_data};
+  genvar entry;
+  generate
+    for (entry = 0; entry < DEPTH; entry = entry + 1) begin : g_entry
+      wire       entry_clk;
+      reg [64:0] value;
+
+      clock_gate u_clock_gate (
+        .clk         (clk),
+        .enable      (in_valid && write_pointer == entry),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always @(posedge entry_clk) begin
+        value <= {in_last, in_data};
+      end
+
+      assign entries[entry] = value;
     end
-  end
+  endgenerate
 
   always @(posedge clk) begin
     if (!rst_n) begin

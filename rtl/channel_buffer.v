@@ -7,12 +7,31 @@ module channel_buffer (
   input  wire        wen,
   input  wire [6:0]  waddr,
   input  wire [63:0] wdata,
-  input  wire [63:0] wmask
+  input  wire [63:0] wmask,
+  input  wire        scan_en
 );
 
+  // CLOCK GATES
+  wire read_clk;
+  wire write_clk;
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (ren),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (wen),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
   fakeregfile_128x64 u_macro (
-    .rclk      (clk),
-    .wclk      (clk),
+    .rclk      (read_clk),
+    .wclk      (write_clk),
     .ren_in    (ren),
     .raddr_in  (raddr),
     .rdata_out (rdata),

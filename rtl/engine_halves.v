@@ -33,7 +33,9 @@ module engine_halves (
   output wire [23:0]  decode_tag,
 
   input  wire         header_sent,      // result header of the decoding half entered the chain stage
-  input  wire         result_taken
+  input  wire         result_taken,
+
+  input  wire         scan_en
 );
 
   localparam [1:0] HALF_FREE     = 2'd0;
@@ -42,27 +44,56 @@ module engine_halves (
   localparam [1:0] HALF_DECODING = 2'd3;
 
   // DESCRIPTORS
-  reg [1:0]  n_code     [0:1];
-  reg [7:0]  k          [0:1];
-  reg [10:0] e          [0:1];
-  reg [1:0]  rm         [0:1];
-  reg [63:0] rnti       [0:1];
-  reg [3:0]  rnti_mask  [0:1];
-  reg [15:0] threshold  [0:1];
-  reg [23:0] tag        [0:1];
+  wire [1:0]  n_code     [0:1];
+  wire [7:0]  k          [0:1];
+  wire [10:0] e          [0:1];
+  wire [1:0]  rm         [0:1];
+  wire [63:0] rnti       [0:1];
+  wire [3:0]  rnti_mask  [0:1];
+  wire [15:0] threshold  [0:1];
+  wire [23:0] tag        [0:1];
 
-  always @(posedge clk) begin
-    if (dispatch_valid) begin
-      n_code[dispatch_half]    <= dispatch_n_code;
-      k[dispatch_half]         <= dispatch_k;
-      e[dispatch_half]         <= dispatch_e;
-      rm[dispatch_half]        <= dispatch_rm;
-      rnti[dispatch_half]      <= dispatch_rnti;
-      rnti_mask[dispatch_half] <= dispatch_rnti_mask;
-      threshold[dispatch_half] <= dispatch_threshold;
-      tag[dispatch_half]       <= dispatch_tag;
+  genvar half;
+  generate
+    for (half = 0; half < 2; half = half + 1) begin : g_half
+      wire       half_clk;
+      reg [1:0]  n_code_q;
+      reg [7:0]  k_q;
+      reg [10:0] e_q;
+      reg [1:0]  rm_q;
+      reg [63:0] rnti_q;
+      reg [3:0]  rnti_mask_q;
+      reg [15:0] threshold_q;
+      reg [23:0] tag_q;
+
+      clock_gate u_clock_gate (
+        .clk         (clk),
+        .enable      (dispatch_valid && dispatch_half == half),
+        .test_enable (scan_en),
+        .gated_clk   (half_clk)
+      );
+
+      always @(posedge half_clk) begin
+        n_code_q    <= dispatch_n_code;
+        k_q         <= dispatch_k;
+        e_q         <= dispatch_e;
+        rm_q        <= dispatch_rm;
+        rnti_q      <= dispatch_rnti;
+        rnti_mask_q <= dispatch_rnti_mask;
+        threshold_q <= dispatch_threshold;
+        tag_q       <= dispatch_tag;
+      end
+
+      assign n_code[half]    = n_code_q;
+      assign k[half]         = k_q;
+      assign e[half]         = e_q;
+      assign rm[half]        = rm_q;
+      assign rnti[half]      = rnti_q;
+      assign rnti_mask[half] = rnti_mask_q;
+      assign threshold[half] = threshold_q;
+      assign tag[half]       = tag_q;
     end
-  end
+  endgenerate
 
   // HALF STATES
   // Fills never overlap, so fills end in dispatch order and the older of two full halves is the one

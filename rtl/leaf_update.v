@@ -21,7 +21,8 @@ module leaf_update #(
   output wire [32*LIST_SIZE-1:0]   lane_b,
   output wire [4*LIST_SIZE-1:0]    lane_u,
   input  wire [32*LIST_SIZE-1:0]   lane_f,
-  input  wire [32*LIST_SIZE-1:0]   lane_g
+  input  wire [32*LIST_SIZE-1:0]   lane_g,
+  input  wire                      scan_en
 );
 
   // Steps between the decisions
@@ -49,12 +50,19 @@ module leaf_update #(
 
   wire [STATE_BITS*LIST_SIZE-1:0] next_state;
 
+  wire slot_clk;
+
+  clock_gate u_slot_gate (
+    .clk         (clk),
+    .enable      (slot_write),
+    .test_enable (scan_en),
+    .gated_clk   (slot_clk)
+  );
+
   integer path;
-  always @(posedge clk) begin
-    if (slot_write) begin
-      for (path = 0; path < LIST_SIZE; path = path + 1) begin
-        slot[path] <= out_word[64 * path +: 64];
-      end
+  always @(posedge slot_clk) begin
+    for (path = 0; path < LIST_SIZE; path = path + 1) begin
+      slot[path] <= out_word[64 * path +: 64];
     end
   end
 

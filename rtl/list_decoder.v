@@ -23,7 +23,8 @@ module list_decoder #(
   output reg  [1:0]   result_rnti,
   output reg  [1:0]   result_outcome,
   output wire [139:0] result_payload,
-  output reg  [10:0]  result_cycles
+  output reg  [10:0]  result_cycles,
+  input  wire         scan_en
 );
 
   localparam PW = (LIST_SIZE > 4) ? 3 : (LIST_SIZE > 2) ? 2 : 1;
@@ -52,17 +53,24 @@ module list_decoder #(
     end
   end
 
-  always @(posedge clk) begin
-    if (start && !busy) begin
-      half_q      <= start_half;
-      n_code_q    <= n_code;
-      k_q         <= k;
-      e_q         <= e;
-      rm_q        <= rm;
-      rnti_q      <= rnti;
-      rnti_mask_q <= rnti_mask;
-      threshold_q <= threshold;
-    end
+  wire request_clk;
+
+  clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (start && !busy),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always @(posedge request_clk) begin
+    half_q      <= start_half;
+    n_code_q    <= n_code;
+    k_q         <= k;
+    e_q         <= e;
+    rm_q        <= rm;
+    rnti_q      <= rnti;
+    rnti_mask_q <= rnti_mask;
+    threshold_q <= threshold;
   end
 
   wire decode_start = start_q;
@@ -308,7 +316,8 @@ module list_decoder #(
     .lane_b      (lane_b),
     .lane_u      (lane_u),
     .lane_f      (lane_f),
-    .lane_g      (lane_g)
+    .lane_g      (lane_g),
+    .scan_en     (scan_en)
   );
 
   partial_sum #(.LIST_SIZE(LIST_SIZE)) u_partial_sum (
@@ -320,7 +329,8 @@ module list_decoder #(
     .beta_leaf  (beta_leaf),
     .pointer    (pointer_stored),
     .leaf_bits  (leaf_bits),
-    .beta       (beta)
+    .beta       (beta),
+    .scan_en    (scan_en)
   );
 
   llr_update #(.LIST_SIZE(LIST_SIZE)) u_llr_update (
@@ -347,7 +357,8 @@ module list_decoder #(
     .lane_g         (lane_g),
     .pen_valid      (pen_valid),
     .node_pen_valid (node_pen_valid),
-    .node_pen       (node_pen)
+    .node_pen       (node_pen),
+    .scan_en        (scan_en)
   );
 
   // PATH MEMORIES, one per path, addressed in lockstep
@@ -355,13 +366,14 @@ module list_decoder #(
   generate
     for (macro = 0; macro < LIST_SIZE; macro = macro + 1) begin : g_memory
       path_memory u_path_memory (
-        .clk   (clk),
-        .ren   (mem_ren),
-        .raddr (mem_raddr),
-        .rdata (mem_rdata[64 * macro +: 64]),
-        .wen   (mem_wen),
-        .waddr (mem_waddr),
-        .wdata (out_word[64 * macro +: 64])
+        .clk     (clk),
+        .ren     (mem_ren),
+        .raddr   (mem_raddr),
+        .rdata   (mem_rdata[64 * macro +: 64]),
+        .wen     (mem_wen),
+        .waddr   (mem_waddr),
+        .wdata   (out_word[64 * macro +: 64]),
+        .scan_en (scan_en)
       );
     end
   endgenerate

@@ -34,7 +34,9 @@ module llr_update #(
   // RATE-0 PENALTY
   input  wire                      pen_valid,
   output reg                       node_pen_valid,
-  output reg  [10*LIST_SIZE-1:0]   node_pen
+  output reg  [10*LIST_SIZE-1:0]   node_pen,
+
+  input  wire                      scan_en
 );
 
 
@@ -142,16 +144,38 @@ module llr_update #(
     end
   endgenerate
 
+  // WORD REGISTERS
+  wire low_clk;
+  wire out_clk;
+
+  clock_gate u_low_gate (
+    .clk         (clk),
+    .enable      (xbar_valid && !xbar_hi),
+    .test_enable (scan_en),
+    .gated_clk   (low_clk)
+  );
+
+  clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (calc_valid),
+    .test_enable (scan_en),
+    .gated_clk   (out_clk)
+  );
+
   integer path;
+  always @(posedge low_clk) begin
+    for (path = 0; path < LIST_SIZE; path = path + 1) begin
+      low_word[path] <= xbar_word[64 * path +: 64];
+    end
+  end
+
+  always @(posedge out_clk) begin
+    out_word <= next_out;
+  end
+
   always @(posedge clk) begin
     for (path = 0; path < LIST_SIZE; path = path + 1) begin
-      if (xbar_valid && !xbar_hi) begin
-        low_word[path] <= xbar_word[64 * path +: 64];
-      end
       high_word[path] <= xbar_word[64 * path +: 64];
-    end
-    if (calc_valid) begin
-      out_word <= next_out;
     end
     node_pen <= next_pen;
   end

@@ -13,12 +13,14 @@ module partial_sum #(
   // cycle after a g operation starts, one cycle before its first partial-sum word is formed
   input  wire [6*LIST_SIZE*PW-1:0] pointer,
   input  wire [8*LIST_SIZE-1:0]    leaf_bits,
-  output reg  [8*LIST_SIZE-1:0]    beta
+  output reg  [8*LIST_SIZE-1:0]    beta,
+  input  wire                      scan_en
 );
 
   localparam SLOT_BITS = 248;               // levels 3 to 7, 2^l bits from offset 2^l - 8
 
-  reg  [SLOT_BITS-1:0] slot [0:LIST_SIZE-1];
+  wire [SLOT_BITS-1:0] slot [0:LIST_SIZE-1];
+  wire [8*LIST_SIZE-1:0] next_beta;
 
   // WORD OF EVERY SLOT AND LEVEL
   wire [40*LIST_SIZE-1:0] slot_word;        // slot s, level l at (s * 5 + l - 3) * 8
@@ -38,7 +40,6 @@ module partial_sum #(
   // A left child's sums are rebuilt word by word from the stored sums of the left siblings along its
   // rightmost branch, from the floor level up, plus the last leaf when the branch ends in one. The rebuilt
   // word is stored as well, because the right subtree overwrites the levels below.
-  wire [8*LIST_SIZE-1:0] next_beta;
 
   genvar p;
   generate
@@ -71,21 +72,36 @@ module partial_sum #(
     end
   endgenerate
 
-  // The new sums go to the path's own slot, and the pointer table points the level at it
-  integer path;
-  integer lvl;
-  integer word_index;
+  // SLOTS
+  // Each level and word has its own clock gate, shared by the paths. The new sums go to the path's own
+  // slot, and the pointer table points the level at it.
   always @(posedge clk) begin
     beta <= next_beta;
-    for (path = 0; path < LIST_SIZE; path = path + 1) begin
-      for (lvl = 3; lvl < 8; lvl = lvl + 1) begin
-        for (word_index = 0; word_index < (1 << (lvl - 3)); word_index = word_index + 1) begin
-          if (beta_valid && {28'd0, beta_level} == lvl && {28'd0, beta_word[3:0]} == word_index) begin
-            slot[path][(1 << lvl) - 8 + 8 * word_index +: 8] <= next_beta[8 * path +: 8];
-          end
+  end
+
+  genvar word_index;
+  generate
+    for (level = 3; level < 8; level = level + 1) begin : g_store_level
+      for (word_index = 0; word_index < (1 << (level - 3)); word_index = word_index + 1) begin : g_word
+        wire                   word_clk;
+        reg [8*LIST_SIZE-1:0] sums;
+
+        clock_gate u_clock_gate (
+          .clk         (clk),
+          .enable      (beta_valid && beta_level == level && beta_word[3:0] == word_index),
+          .test_enable (scan_en),
+          .gated_clk   (word_clk)
+        );
+
+        always @(posedge word_clk) begin
+          sums <= next_beta;
+        end
+
+        for (s = 0; s < LIST_SIZE; s = s + 1) begin : g_slot
+          assign slot[s][(1 << level) - 8 + 8 * word_index +: 8] = sums[8 * s +: 8];
         end
       end
     end
-  end
+  endgenerate
 
 endmodule

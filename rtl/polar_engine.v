@@ -140,7 +140,8 @@ module polar_engine #(
     .cb_wdata        (cb_wdata),
     .cb_wmask        (cb_wmask),
     .fill_done       (fill_done),
-    .fill_done_half  (fill_done_half)
+    .fill_done_half  (fill_done_half),
+    .scan_en         (scan_en)
   );
 
   // CHANNEL BUFFER
@@ -149,14 +150,15 @@ module polar_engine #(
   wire [63:0] cb_rdata;
 
   channel_buffer u_channel_buffer (
-    .clk   (clk),
-    .ren   (cb_ren),
-    .raddr (cb_raddr),
-    .rdata (cb_rdata),
-    .wen   (cb_wen),
-    .waddr (cb_waddr),
-    .wdata (cb_wdata),
-    .wmask (cb_wmask)
+    .clk     (clk),
+    .ren     (cb_ren),
+    .raddr   (cb_raddr),
+    .rdata   (cb_rdata),
+    .wen     (cb_wen),
+    .waddr   (cb_waddr),
+    .wdata   (cb_wdata),
+    .wmask   (cb_wmask),
+    .scan_en (scan_en)
   );
 
   // HALVES
@@ -202,7 +204,8 @@ module polar_engine #(
     .decode_threshold   (decode_threshold),
     .decode_tag         (decode_tag),
     .header_sent        (header_sent),
-    .result_taken       (result_taken)
+    .result_taken       (result_taken),
+    .scan_en            (scan_en)
   );
 
   // LIST DECODER
@@ -237,7 +240,8 @@ module polar_engine #(
     .result_rnti     (result_rnti),
     .result_outcome  (result_outcome),
     .result_payload  (result_payload),
-    .result_cycles   (result_cycles)
+    .result_cycles   (result_cycles),
+    .scan_en         (scan_en)
   );
 
   // RESULT PACKET
@@ -281,7 +285,8 @@ module polar_engine #(
     .local_valid     (packet_valid),
     .local_last      (packet_last),
     .local_data      (packet_data),
-    .local_accept    (packet_accept)
+    .local_accept    (packet_accept),
+    .scan_en         (scan_en)
   );
 
   // SCAN

@@ -28,7 +28,9 @@ module rate_recovery (
   output wire [63:0] cb_wmask,
 
   output reg         fill_done,        // one cycle after the last word of the fill is written
-  output reg         fill_done_half
+  output reg         fill_done_half,
+
+  input  wire        scan_en
 );
 
   localparam [1:0] RM_SHORTENING = 2'd2;
@@ -153,6 +155,14 @@ module rate_recovery (
   reg         s2_half;
   reg [4:0]   s2_block_a;
   reg [4:0]   s2_block_b;
+  wire        combine_clk;
+
+  clock_gate u_combine_gate (
+    .clk         (clk),
+    .enable      (s1_valid),
+    .test_enable (scan_en),
+    .gated_clk   (combine_clk)
+  );
 
   generate
     for (j = 0; j < 16; j = j + 1) begin : combine
@@ -162,10 +172,8 @@ module rate_recovery (
       wire        [7:0] limited_total = (total > 9'sd127)  ? 8'h7f :
                                         (total < -9'sd127) ? 8'h81 : total[7:0];
 
-      always @(posedge clk) begin
-        if (s1_valid) begin
-          sum[8*j +: 8] <= s1_mask[j] ? limited_total : previous[7:0];
-        end
+      always @(posedge combine_clk) begin
+        sum[8*j +: 8] <= s1_mask[j] ? limited_total : previous[7:0];
       end
     end
   endgenerate
@@ -187,14 +195,12 @@ module rate_recovery (
 
   // These hold until the next beat reaches this stage, at least two cycles later, so the second word of
   // a group is still formed from them a cycle after the first.
-  always @(posedge clk) begin
-    if (s1_valid) begin
-      touched    <= (group_open ? touched : 16'd0) | s1_mask;
-      s2_end     <= s1_end;
-      s2_half    <= s1_half;
-      s2_block_a <= subblock_pattern(index_a);
-      s2_block_b <= subblock_pattern(index_b);
-    end
+  always @(posedge combine_clk) begin
+    touched    <= (group_open ? touched : 16'd0) | s1_mask;
+    s2_end     <= s1_end;
+    s2_half    <= s1_half;
+    s2_block_a <= subblock_pattern(index_a);
+    s2_block_b <= subblock_pattern(index_b);
   end
 
   // STAGE 3: SUB-BLOCK DEINTERLEAVE
@@ -265,16 +271,21 @@ module rate_recovery (
     end
   end
 
-  always @(posedge clk) begin
+  wire word_clk;
+
+  clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (s2_write || second_pending),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always @(posedge word_clk) begin
+    cb_waddr   <= s2_write ? address_a : address_b;
+    cb_wdata   <= s2_write ? data_a : data_b;
+    write_mask <= s2_write ? mask_a : mask_b;
     if (s2_write) begin
-      cb_waddr       <= address_a;
-      cb_wdata       <= data_a;
-      write_mask     <= mask_a;
       fill_done_half <= s2_half;
-    end else if (second_pending) begin
-      cb_waddr   <= address_b;
-      cb_wdata   <= data_b;
-      write_mask <= mask_b;
     end
   end
 

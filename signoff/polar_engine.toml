@@ -50,4 +50,9 @@ reason = "scan flops are swapped in after floorplan and stitched after global pl
 [[allow]]
 what = "unread_input"
 names = ["scan_mode"]
-reason = "the engine has no clock gate or reset synchronizer for test mode to open, and keeps the port so that its test interface matches the top's"
+reason = "the engine's clock gates open on scan_en, which the top's test gates hold low outside test mode, and the engine has no reset synchronizer; the port is kept so that its test interface matches the top's"
+
+# Release 1.1: power on the workload run at SS after clock gating (48.4 mW in release 1.0)
+[[goal]]
+figure = "power_mw"
+max = 26

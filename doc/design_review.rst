@@ -6,7 +6,8 @@ cases through it: area and pin counts against the floorplan, timing budgets acro
 corners, the clock and power plans, and the design's own hazards. Each finding below has its failing
 case, the fix now in the specification, and the test or run that covers it. Bench runs are named by
 their ``+test`` argument; scripts and flow runs by their make target. A second round on the same inputs
-added DR-16 to DR-21.
+added DR-16 to DR-21. The clock gating of release 1.1 was reviewed the same way, from the requirements
+and the plan's section on clock gating, and added DR-22 to DR-27.
 
 .. list-table::
    :header-rows: 1
@@ -148,8 +149,60 @@ added DR-16 to DR-21.
      - medium
      - Groups of 8 LLRs at N = 128, written as two half-words with the bit write mask.
      - ``extremes`` (AL 1)
+   * - DR-22
+     - A gate whose enable is narrower than the hold mux it replaces drops a load; if the partial-sum
+       slots had to follow a clone, slot enables without a clone term would leave a cloned path with
+       the previous decoding's sums. The bench may not reach such a case.
+     - high
+     - Every enable is exactly the select of the hold mux it replaces; partial sums are shared by
+       pointer, so a clone copies pointers only. The two RTL versions are proved equal with every gate
+       taken as an enable.
+     - ``make check-gate_equivalence``; the locked bench at both levels
+   * - DR-23
+     - An ``ICGx1`` on a register file's 25 fF clock pin gives about 330 ps of transition at SS, over
+       the 320 ps limit, and a gate on 32 to 512 flops cannot drive them alone.
+     - medium
+     - Each register-file gate drives an LVT BUFx4 beside the pin; the tree builder builds a tree
+       below every register-group gate.
+     - sign-off's transition and clocks checks on the engine; the tree report of the engine run
+   * - DR-24
+     - A register-file pin tapped later than in release 1.0 loses hold at its inputs, which passed
+       with +8.8 ps at FF.
+     - medium
+     - Each pin is tapped on its own toward 40 ps ahead of the flops, accepted up to 10 ps after their
+       mean at SS and FF; hold repair covers the inputs within the hold-buffer limit.
+     - ``make report-register_file_lead``; sign-off hold at FF in both modes; ``check-hold_buffer_share``
+   * - DR-25
+     - A gate's clock edge comes up to about 150 ps before the flops' edge and the gate asks 55 to
+       70 ps of setup, so a deep enable path could fail where the hold mux passed.
+     - medium
+     - Every enable is one or two gates after a flop; the gating checks are in sign-off's slack, and a
+       gate within the setup margin is left out and named.
+     - sign-off slack in both modes; the engine run record lists the worst gating checks
+   * - DR-26
+     - A mutant that holds a register-file gate's enable at 1 only keeps a clock running, so no
+       output changes and the bench cannot catch it.
+     - medium
+     - Such a mutant is an equivalent mutant; it is listed with that reason, and the design and the
+       bench stay as they are.
+     - sign-off mutants at both levels; the pending list
+   * - DR-27
+     - Counting the register files' planned lead into the engine's skew share overruns the 100 ps
+       skew budget across both levels.
+     - medium
+     - The lead is a planned offset outside the flops' skew, as in release 1.0; skew and insertion are
+       measured over flops.
+     - ``check-clock_insertion``; ``make report-register_file_lead``
 
 Checked and found sound: 40 macros and about 183,000 cells; the clock periods and the divided AXI clock
 definition; the H-tree geometry; the 63-word path memory; pin layers against the routing directions; the
 decode budget; the insertion of about 580 ps with OCV; the uncommon-path hold on the chain hops whose
 branches split at the root.
+
+In the release 1.1 round the low findings were answered in the plan's text: the power arithmetic
+(26.4 mW on the ten pins from the view, 24.5 mW and 205 mW expected), the timing of ``scan_en`` into the
+gates (an engine input in the functional mode), the reset of every enable's source, and the channel
+buffer's ping-pong, which gating does not change. Checked and found sound in that round: the
+register-file savings and activities, the gate count (55 per engine) and overhead, glitch-free gating
+with latch-based gates, the scan chains through open gates, ports and chain hops on the free clock, the
+top's clock plan, and the outline rule.

@@ -289,14 +289,19 @@ the workload run (sign-off run S15). Sign-off's figures for one engine:
      - leakage 1.24 included in the groups
 
 The register files' view charges 1.345 pJ on each edge of ``rclk`` and of ``wclk``, read or not, which
-is 2.64 mW per clock pin at 983.04 MHz. On the workload run the channel buffer reads in 7.7% of the
-cycles and writes in 3.7%, and each path memory reads in 27.4% and writes in 13.9%.
+is 2.64 mW per clock pin at 983.04 MHz, or 26.4 mW for the ten pins (sign-off reads 27.2 mW with the
+pins' own input slews). On the workload run the channel buffer reads in 7.7% of the cycles and writes in
+3.7%, and each path memory reads in 27.4% and writes in 13.9%. The view is typical only, so every
+saving below is an estimate.
 
 We gate the register files' clocks and the register groups that hold for many cycles. Every gate is an
 ``ICGx1_ASAP7_75t_R`` in ``rtl/clock_gate.v``, with the group's own enable on ``ENA`` and the engine's
-``scan_en`` on ``SE``, so every gate is open in scan shift. The gated registers lose their hold muxes and
-keep their names, and every flop stays on the engine's two scan chains. Ports and the registers that
-face them stay on the free clock, so the port budgets and the chain hops keep their clock arrival.
+``scan_en`` on ``SE``, so every gate is open in scan shift. Each enable is exactly the select of the hold
+mux that it replaces, so the gated registers load in the same cycles as in release 1.0, and an
+equivalence run proves the two RTL versions equal with every gate taken as an enable. The gated
+registers keep their names where the hierarchy allows, and every flop stays on the engine's two scan
+chains. Ports and the registers that face them stay on the free clock, so the port budgets and the chain
+hops keep their clock arrival.
 
 .. list-table::
    :header-rows: 1
@@ -310,7 +315,7 @@ face them stay on the free clock, so the port budgets and the chain hops keep th
    * - channel buffer read clock (``channel_buffer``)
      - macro
      - 1
-     - ``cb_ren``, one gate after the engine control's flops
+     - ``cb_ren``, one gate after the engine control's ``op_active`` and ``op_root``
      - 2.44
    * - channel buffer write clock (``channel_buffer``)
      - macro
@@ -320,12 +325,13 @@ face them stay on the free clock, so the port budgets and the chain hops keep th
    * - path memory read and write clocks (``path_memory``)
      - 4 macros
      - 8
-     - ``mem_ren`` and ``mem_wen``, one gate after the engine control's flops
+     - ``mem_ren`` and ``mem_wen``, one or two gates after the engine control's operation and write
+       registers
      - 16.8
    * - decode request (``list_decoder``)
      - 108
      - 1
-     - ``start && !busy``
+     - ``start && !busy``, from the halves' ``start`` flop and the core's busy state
      - 0.1
    * - descriptors of the two halves (``engine_halves``)
      - 262
@@ -340,29 +346,30 @@ face them stay on the free clock, so the port budgets and the chain hops keep th
    * - leaf slots (``leaf_update``)
      - 256
      - 1
-     - ``slot_write``
+     - ``slot_write``, from the engine control
      - 0.2
-   * - low words of the update stage (``llr_update``)
-     - 256
-     - 1
-     - ``xbar_valid && !xbar_hi``
-     - 0.2
+   * - low words and output words of the update stage (``llr_update``)
+     - 512
+     - 2
+     - ``xbar_valid && !xbar_hi``; ``calc_valid``, both from the engine control's flops
+     - 0.3
    * - upstream FIFO entries (``chain_stage``)
      - 390
      - 6
-     - ``in_valid`` and the write pointer
-     - 0.4
+     - ``in_valid`` (a port flop) and the write pointer
+     - 0.3
    * - combining and write stages (``rate_recovery``)
      - 230
      - 2
-     - ``s1_valid``; ``s2_write || second_pending``
+     - ``s1_valid``; ``s2_write || second_pending``, all flops
      - 0.2
 
 The register files' figures follow from the activities above, 2.64 mW per pin times the idle share.
-Those of the flops assume that a gated flop saves its clock pin's share of the sequential group (about
-0.8 uW at 983.04 MHz) and of the leaf buffers above it, times its idle share. The engine should then
-draw about 24 mW, and the block about 200 mW, under the targets of 26 mW and 220 mW. Measured figures
-replace these in the run records.
+Those of the flops take about 0.8 uW of the sequential group per flop clocked every cycle, and assume
+that a gated group is idle in nearly every cycle. The register files alone bring the engine to about
+26.6 mW, above its target, so the flop groups must save at least 0.6 mW. With all groups the estimate
+is 24.5 mW for the engine and 205 mW for the block, against targets of 26 mW and 220 mW. Measured
+figures replace these in the run records.
 
 Groups left on the free clock:
 
@@ -374,25 +381,43 @@ Groups left on the free clock:
 * Groups of a few flops, where a gate and its tree cost more than they save.
 
 Clock tree. The gates are sinks of the engine's tree, and each gated net gets a tree of its own below
-its gate. The builder places a gate earlier in the tree by the delay of its branch, and after the tree
-the flops' arrival is measured branch by branch. The engine's tree must keep its flops within its 25 ps
-share of the skew and its insertion within the plan's 300 ps. The register files' gates take the place
-of the clock buffer that each register file has in release 1.0. They leave the clock net while the tree
-is built, stand beside their macro's clock pins, and join the tree net that brings the pins nearest to
-40 ps ahead of the flops' mean arrival. A gate adds about the delay of that buffer, so the lead stays as
-built in release 1.0, between 10 ps after and 30 ps before the flops' mean at SS. The hold that the
-register files' inputs need is then unchanged.
+its gate, because an ``ICGx1`` cannot drive more than a few flops within the clock transition limit.
+The builder places a gate earlier in the tree by the delay of its branch, and after the tree the flops'
+arrival is measured branch by branch. The engine's tree must keep its flops within its 25 ps share of
+the skew and its insertion within the plan's 300 ps.
 
-Timing. Each enable must reach its gate ahead of the gate's own clock edge, which comes about one gate
-and one branch earlier than the flops' edge (about 60 to 100 ps at SS, against 26.4 ps of setup slack
-at the engine's worst endpoint in release 1.0). Every enable in the table comes from one or two gates
-after a flop. A gate on the worst setup paths would be left out and named here. The chain hops keep
-their hold budgets, because their registers stay on the free clock.
+A register-file clock pin loads 25 fF, too much for an ``ICGx1`` (about 330 ps of transition at SS). Each
+register-file gate therefore drives the clock buffer that the pin had in release 1.0 (LVT BUFx4), and
+gate and buffer stand beside the pin. The gates leave the clock net while the tree is built, and each
+then joins the tree net that brings its pin nearest to 40 ps ahead of the flops' mean arrival, as the
+buffers did. Each pin of a macro has its own gate and is tapped on its own. The lead is a planned offset
+of the register files against the flops, outside the flops' skew. Release 1.0 built it between 5.9 ps
+after and 20.7 ps before the flops' mean at SS (8.8 ps after at FF, run S8). We accept each pin up to
+10 ps after the mean at both corners, since hold repair covers the register files' inputs (1.32% of
+the engine's cell area in hold buffers in release 1.0, limit 8%), and measure it with
+``make report-register_file_lead``.
+
+Timing. Each enable must reach its gate ahead of the gate's own clock edge, which comes one gate and
+one branch earlier than the flops' edge (up to about 150 ps at SS for a group of 256 flops), and the
+gate's setup is 55 to 70 ps at SS. Every enable in the table comes from one or two gates after a flop,
+so the paths have several hundred picoseconds of slack, where release 1.0's worst endpoint had 26.4 ps.
+The gating checks are part of sign-off's slack in both modes; a gate whose check fell within the setup
+margin would be left out and named here. In the functional mode ``scan_en`` is an engine input with its
+port budget, so its path to every ``SE`` pin is timed. The chain hops keep their hold budgets, because
+their registers stay on the free clock.
 
 Scan and reset. ``SE`` opens every gate while ``scan_en`` is high, so the chains shift through gated
 flops as before. In capture the gates follow the function's enables. No gated register has a reset, and
-each gate passes the clock during reset exactly when the hold mux would have loaded. The engine still
-does not read ``scan_mode``, because the top's test gates already hold ``scan_en`` low outside scan.
+each gate passes the clock during reset exactly when the hold mux would have loaded. Every enable is
+either a reset flop or qualified by one (the half select by ``dispatch_valid``, the FIFO's write pointer
+by ``in_valid``), so each gate's latch holds a known value from the first low phase of the clock in
+reset, and the four-state reset check covers it. The engine still does not read ``scan_mode``, because
+the top's test gates already hold ``scan_en`` low outside scan.
+
+The partial sums are shared between paths by pointer, and a clone copies pointers, not sums, so the slot
+enables have no clone term, as in release 1.0. The result chain's FIFO raises its stop at two held
+entries and takes at most three more beats, so six entries never overflow, and the write pointer alone
+selects the entry.
 
 Outline. The hold muxes go and the gates come in, so the engine's cell area is recorded at synthesis and
 placement before and after. If it falls, the outline is derived again at 53% utilization, and the top's

@@ -57,6 +57,7 @@ module engine_halves (
   generate
     for (half = 0; half < 2; half = half + 1) begin : g_half
       wire       half_clk;
+      wire       rnti_clk;
       reg [1:0]  n_code_q;
       reg [7:0]  k_q;
       reg [10:0] e_q;
@@ -66,6 +67,7 @@ module engine_halves (
       reg [15:0] threshold_q;
       reg [23:0] tag_q;
 
+      // The RNTIs have a gate of their own, which keeps each gated branch to about 64 flops
       clock_gate u_clock_gate (
         .clk         (clk),
         .enable      (dispatch_valid && dispatch_half == half),
@@ -73,15 +75,25 @@ module engine_halves (
         .gated_clk   (half_clk)
       );
 
+      clock_gate u_rnti_gate (
+        .clk         (clk),
+        .enable      (dispatch_valid && dispatch_half == half),
+        .test_enable (scan_en),
+        .gated_clk   (rnti_clk)
+      );
+
       always @(posedge half_clk) begin
         n_code_q    <= dispatch_n_code;
         k_q         <= dispatch_k;
         e_q         <= dispatch_e;
         rm_q        <= dispatch_rm;
-        rnti_q      <= dispatch_rnti;
         rnti_mask_q <= dispatch_rnti_mask;
         threshold_q <= dispatch_threshold;
         tag_q       <= dispatch_tag;
+      end
+
+      always @(posedge rnti_clk) begin
+        rnti_q <= dispatch_rnti;
       end
 
       assign n_code[half]    = n_code_q;

@@ -40,7 +40,7 @@ module leaf_update #(
   localparam STATE_BITS = 32 + 16 + 8 + 8 + 8 + 8;
 
   // STORAGE
-  reg [63:0] slot      [0:LIST_SIZE-1];    // size-8 node LLRs, shared by pointer
+  wire [63:0] slot     [0:LIST_SIZE-1];    // size-8 node LLRs, shared by pointer
   reg [31:0] alpha4    [0:LIST_SIZE-1];
   reg [15:0] alpha2    [0:LIST_SIZE-1];
   reg [7:0]  lam       [0:LIST_SIZE-1];    // LLR of an even bit
@@ -50,21 +50,28 @@ module leaf_update #(
 
   wire [STATE_BITS*LIST_SIZE-1:0] next_state;
 
-  wire slot_clk;
+  genvar slot_path;
+  generate
+    for (slot_path = 0; slot_path < LIST_SIZE; slot_path = slot_path + 1) begin : g_slot
+      wire       slot_clk;
+      reg [63:0] value;
 
-  clock_gate u_slot_gate (
-    .clk         (clk),
-    .enable      (slot_write),
-    .test_enable (scan_en),
-    .gated_clk   (slot_clk)
-  );
+      clock_gate u_slot_gate (
+        .clk         (clk),
+        .enable      (slot_write),
+        .test_enable (scan_en),
+        .gated_clk   (slot_clk)
+      );
+
+      always @(posedge slot_clk) begin
+        value <= out_word[64 * slot_path +: 64];
+      end
+
+      assign slot[slot_path] = value;
+    end
+  endgenerate
 
   integer path;
-  always @(posedge slot_clk) begin
-    for (path = 0; path < LIST_SIZE; path = path + 1) begin
-      slot[path] <= out_word[64 * path +: 64];
-    end
-  end
 
   // Step classes, decoded a cycle ahead and kept per path to keep the select fanout short
   wire [5:0] next_class;

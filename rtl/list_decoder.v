@@ -53,7 +53,9 @@ module list_decoder #(
     end
   end
 
+  // The RNTIs have a gate of their own, which keeps each gated branch to about 64 flops
   wire request_clk;
+  wire rnti_clk;
 
   clock_gate u_request_gate (
     .clk         (clk),
@@ -62,15 +64,25 @@ module list_decoder #(
     .gated_clk   (request_clk)
   );
 
+  clock_gate u_rnti_gate (
+    .clk         (clk),
+    .enable      (start && !busy),
+    .test_enable (scan_en),
+    .gated_clk   (rnti_clk)
+  );
+
   always @(posedge request_clk) begin
     half_q      <= start_half;
     n_code_q    <= n_code;
     k_q         <= k;
     e_q         <= e;
     rm_q        <= rm;
-    rnti_q      <= rnti;
     rnti_mask_q <= rnti_mask;
     threshold_q <= threshold;
+  end
+
+  always @(posedge rnti_clk) begin
+    rnti_q <= rnti;
   end
 
   wire decode_start = start_q;

@@ -21,7 +21,7 @@ module llr_update #(
   input  wire                      calc_valid,
   input  wire                      calc_g,
   input  wire [8*LIST_SIZE-1:0]    beta,
-  output reg  [64*LIST_SIZE-1:0]   out_word,
+  output wire [64*LIST_SIZE-1:0]   out_word,
 
   // LANES 0 TO 3 FOR THE LEAF
   input  wire                      leaf_mode,
@@ -85,7 +85,7 @@ module llr_update #(
     end
   end
 
-  reg  [63:0] low_word  [0:LIST_SIZE-1];
+  wire [63:0] low_word  [0:LIST_SIZE-1];
   reg  [63:0] high_word [0:LIST_SIZE-1];
 
   wire [64*LIST_SIZE-1:0] xbar_word;
@@ -145,34 +145,43 @@ module llr_update #(
   endgenerate
 
   // WORD REGISTERS
-  wire low_clk;
-  wire out_clk;
+  // One gate per path keeps each gated branch to 64 flops, so it is no deeper than the free tree.
+  genvar word_path;
+  generate
+    for (word_path = 0; word_path < LIST_SIZE; word_path = word_path + 1) begin : g_word
+      wire       low_clk;
+      wire       out_clk;
+      reg [63:0] low_value;
+      reg [63:0] out_value;
 
-  clock_gate u_low_gate (
-    .clk         (clk),
-    .enable      (xbar_valid && !xbar_hi),
-    .test_enable (scan_en),
-    .gated_clk   (low_clk)
-  );
+      clock_gate u_low_gate (
+        .clk         (clk),
+        .enable      (xbar_valid && !xbar_hi),
+        .test_enable (scan_en),
+        .gated_clk   (low_clk)
+      );
 
-  clock_gate u_out_gate (
-    .clk         (clk),
-    .enable      (calc_valid),
-    .test_enable (scan_en),
-    .gated_clk   (out_clk)
-  );
+      clock_gate u_out_gate (
+        .clk         (clk),
+        .enable      (calc_valid),
+        .test_enable (scan_en),
+        .gated_clk   (out_clk)
+      );
+
+      always @(posedge low_clk) begin
+        low_value <= xbar_word[64 * word_path +: 64];
+      end
+
+      always @(posedge out_clk) begin
+        out_value <= next_out[64 * word_path +: 64];
+      end
+
+      assign low_word[word_path]               = low_value;
+      assign out_word[64 * word_path +: 64]    = out_value;
+    end
+  endgenerate
 
   integer path;
-  always @(posedge low_clk) begin
-    for (path = 0; path < LIST_SIZE; path = path + 1) begin
-      low_word[path] <= xbar_word[64 * path +: 64];
-    end
-  end
-
-  always @(posedge out_clk) begin
-    out_word <= next_out;
-  end
-
   always @(posedge clk) begin
     for (path = 0; path < LIST_SIZE; path = path + 1) begin
       high_word[path] <= xbar_word[64 * path +: 64];

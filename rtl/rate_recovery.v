@@ -156,12 +156,21 @@ module rate_recovery (
   reg [4:0]   s2_block_a;
   reg [4:0]   s2_block_b;
   wire        combine_clk;
+  wire        sum_clk;
 
+  // The upper half of the sums has a gate of its own, which keeps each gated branch to about 80 flops
   clock_gate u_combine_gate (
     .clk         (clk),
     .enable      (s1_valid),
     .test_enable (scan_en),
     .gated_clk   (combine_clk)
+  );
+
+  clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (s1_valid),
+    .test_enable (scan_en),
+    .gated_clk   (sum_clk)
   );
 
   generate
@@ -172,8 +181,14 @@ module rate_recovery (
       wire        [7:0] limited_total = (total > 9'sd127)  ? 8'h7f :
                                         (total < -9'sd127) ? 8'h81 : total[7:0];
 
-      always @(posedge combine_clk) begin
-        sum[8*j +: 8] <= s1_mask[j] ? limited_total : previous[7:0];
+      if (j < 8) begin : low
+        always @(posedge combine_clk) begin
+          sum[8*j +: 8] <= s1_mask[j] ? limited_total : previous[7:0];
+        end
+      end else begin : high
+        always @(posedge sum_clk) begin
+          sum[8*j +: 8] <= s1_mask[j] ? limited_total : previous[7:0];
+        end
       end
     end
   endgenerate

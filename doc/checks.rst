@@ -23,6 +23,12 @@ A missing input, a tool that is not installed, a crash or a time-out is a failur
      - same as ``four_state``
      - 8 cycles
      - return queue without its bypass: 9 cycles at N = 128 and 512
+   * - ``gate_equivalence``
+     - the engine's RTL and that of release 1.0 (commit fb80757, exported with ``git archive``)
+     - every register, output and register-file input proved equal, with each clock gate taken as an
+       enable
+     - request gate's enable inverted: 248 points unproven; channel buffer's ``rclk`` gated by its
+       write enable: unproven
    * - ``floorplan``
      - ``6_final.odb`` of both levels (``scripts/check_floorplan.py``, the placement check's targets)
      - utilization, pin sides and layers, clock pin, macro and engine placement, channels, M6 tracks,
@@ -197,3 +203,19 @@ when the SI nets of chains 16 and 17 are swapped.
 A weakness remains from the two-state model. A chain that is completed only by a state that is neither
 shifted nor reset would read as X in Icarus and fail there, while here it passes if it works from all
 zeros, all ones and the random start alike.
+
+Clock-gate equivalence
+----------------------
+
+Release 1.1 clocks ten register groups and the register files' ports of the engine through clock gates
+in place of hold muxes. The check proves that this changes no cycle of the function. It reads both
+engines with Yosys, the register files and the gate cell as black boxes, and ties ``scan_en`` and
+``scan_mode`` low. Each flop and memory write port behind a gate moves to the gate's clock with the gate's
+enable, and each register-file clock pin behind a gate moves to ``clk``, provided the gate's enable is
+the same signal as that pin's ``ren_in`` or ``wen_in`` (else that equality must be proved as well). A
+gated clock that reaches anything else, or a gate on another clock, fails before the proof. Registers
+are paired by name (a register array that became per-word registers is paired word by word), every
+register-file input is compared, and ``equiv_simple`` and ``equiv_induct`` must prove every point; an
+unproven point or a time-out of 900 s fails. The proof starts from matching states, reads X as 0 and does
+not cover scan shift, which the scan shift check does. It needs the repository's history for the
+reference commit, so it is not part of the test command.

@@ -1,6 +1,6 @@
 # PROJECT CHECKS
 # Each prints one PASS or FAIL line and exits nonzero on a miss or a missing input.
-CHECKS_RTL    = check-four_state check-llr_latency
+CHECKS_RTL    = check-four_state check-llr_latency check-gate_equivalence
 CHECKS_LAYOUT = check-floorplan check-slvt_share check-hold_buffer_share check-clock_insertion check-flat_timing check-scan_shift
 
 .PHONY: checks-rtl checks-layout $(CHECKS_RTL) $(CHECKS_LAYOUT)
@@ -15,6 +15,10 @@ check-four_state:
 
 check-llr_latency:
 	python3 scripts/checks/llr_latency.py
+
+# The engine's RTL against release 1.0's, with its clock gates taken as enables
+check-gate_equivalence:
+	python3 scripts/checks/gate_equivalence.py
 
 # LAYOUT
 # The odb checks read both levels' 6_final.odb, the others sign-off's netlists and SPEF under build/signoff.

@@ -35,8 +35,8 @@ export SYNTH_MEMORY_MAX_BITS = 8192
 
 # FLOORPLAN
 # Outline derived in the flow notes from the engine outline, the spine and the two bands
-export DIE_AREA  = 0 0 330.168 546.968
-export CORE_AREA = 1.080 1.080 329.088 545.888
+export DIE_AREA  = 0 0 320.312 531.608
+export CORE_AREA = 1.080 1.080 319.232 530.528
 export FOOTPRINT_TCL      = $(BLOCK_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/lib/post_floorplan.tcl
 export TAPCELL_TCL        = $(PROJECT_ROOT)/flow/lib/tapcell.tcl

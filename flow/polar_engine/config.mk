@@ -38,8 +38,8 @@ export SYNTH_MEMORY_MAX_BITS = 8192
 
 # FLOORPLAN
 # Outline derived in the flow notes from the synthesized area
-export DIE_AREA  = 0 0 143.976 115.744
-export CORE_AREA = 1.080 1.080 142.884 114.480
+export DIE_AREA  = 0 0 139.032 111.904
+export CORE_AREA = 1.080 1.080 137.916 110.700
 export FOOTPRINT_TCL      = $(BLOCK_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/lib/post_floorplan.tcl
 export TAPCELL_TCL        = $(PROJECT_ROOT)/flow/lib/tapcell.tcl

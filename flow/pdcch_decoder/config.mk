@@ -9,7 +9,9 @@ export DESIGN_NICKNAME = pdcch_decoder
 
 DESIGN_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(PROJECT_ROOT)/design.json"))["files"]))')
 ENGINE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(PROJECT_ROOT)/designs/polar_engine.json"))["files"]))')
-export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/,$(filter-out $(ENGINE_RTL),$(DESIGN_RTL)))
+# The engines' modules are left out, but for the clock gate wrapper, which the top uses as well
+SHARED_RTL := rtl/clock_gate.v
+export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/,$(filter-out $(filter-out $(SHARED_RTL),$(ENGINE_RTL)),$(DESIGN_RTL)))
 export SDC_FILE      = $(PROJECT_ROOT)/constraints/pdcch_decoder.sdc
 export BLOCK_SDC     = $(SDC_FILE)
 

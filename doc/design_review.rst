@@ -203,6 +203,6 @@ In the release 1.1 round the low findings were answered in the plan's text: the 
 (26.4 mW on the ten pins from the view, 24.5 mW and 205 mW expected), the timing of ``scan_en`` into the
 gates (an engine input in the functional mode), the reset of every enable's source, and the channel
 buffer's ping-pong, which gating does not change. Checked and found sound in that round: the
-register-file savings and activities, the gate count (55 per engine) and overhead, glitch-free gating
+register-file savings and activities, the gates' count and overhead, glitch-free gating
 with latch-based gates, the scan chains through open gates, ports and chain hops on the free clock, the
 top's clock plan, and the outline rule.

@@ -303,73 +303,92 @@ registers keep their names where the hierarchy allows, and every flop stays on t
 chains. Ports and the registers that face them stay on the free clock, so the port budgets and the chain
 hops keep their clock arrival.
 
+Power and enable activity by group were measured on a rebuild of release 1.0 (sign-off run S16, the
+same figures as S15), from sign-off's instance powers and its activity of the workload run in
+``u_engine_0``. A register group's power is almost all the internal power of its flops' clock pins.
+
 .. list-table::
    :header-rows: 1
-   :widths: 28 10 8 34 20
+   :widths: 27 9 7 31 11 15
 
    * - group (module)
      - flops
      - gates
      - enable, and its source
-     - expected saving (mW)
+     - enable high (S16)
+     - power in 1.0 (mW, S16)
    * - channel buffer read clock (``channel_buffer``)
      - macro
      - 1
      - ``cb_ren``, one gate after the engine control's ``op_active`` and ``op_root``
-     - 2.44
+     - 7.7%
+     - 2.64 of 5.42
    * - channel buffer write clock (``channel_buffer``)
      - macro
      - 1
      - ``cb_wen``, a rate recovery flop
-     - 2.55
+     - 3.7%
+     - 2.64 of 5.42
    * - path memory read and write clocks (``path_memory``)
      - 4 macros
      - 8
      - ``mem_ren`` and ``mem_wen``, one or two gates after the engine control's operation and write
        registers
-     - 16.8
+     - 27.4%, 13.9%
+     - 21.2 of 21.7
    * - decode request (``list_decoder``)
      - 108
-     - 1
+     - 2
      - ``start && !busy``, from the halves' ``start`` flop and the core's busy state
-     - 0.1
+     - 0.07%
+     - 0.10
    * - descriptors of the two halves (``engine_halves``)
      - 262
-     - 2
+     - 4
      - ``dispatch_valid`` and the half, both port flops
-     - 0.2
+     - 0.07%
+     - 0.24
    * - partial-sum slots (``partial_sum``)
      - 992
      - 31
      - ``beta_valid``, level and word, one per level and word, from the engine control's flops
-     - 0.8
+     - not measured
+     - 0.87
    * - leaf slots (``leaf_update``)
      - 256
-     - 1
+     - 4
      - ``slot_write``, from the engine control
-     - 0.2
+     - not measured
+     - 0.23
    * - low words and output words of the update stage (``llr_update``)
      - 512
-     - 2
+     - 8
      - ``xbar_valid && !xbar_hi``; ``calc_valid``, both from the engine control's flops
-     - 0.3
+     - 17.6%, 17.6%
+     - 0.51
    * - upstream FIFO entries (``chain_stage``)
      - 390
      - 6
      - ``in_valid`` (a port flop) and the write pointer
-     - 0.3
+     - 0 in ``u_engine_0``
+     - 0.37
    * - combining and write stages (``rate_recovery``)
      - 230
-     - 2
+     - 3
      - ``s1_valid``; ``s2_write || second_pending``, all flops
-     - 0.2
+     - 2.9%, 3.7%
+     - 0.21
 
-The register files' figures follow from the activities above, 2.64 mW per pin times the idle share.
-Those of the flops take about 0.8 uW of the sequential group per flop clocked every cycle, and assume
-that a gated group is idle in nearly every cycle. The register files alone bring the engine to about
-26.6 mW, above its target, so the flop groups must save at least 0.6 mW. With all groups the estimate
-is 24.5 mW for the engine and 205 mW for the block, against targets of 26 mW and 220 mW. Measured
-figures replace these in the run records.
+The enables of the partial-sum and leaf slots are not registers in release 1.0, so sign-off's activity
+has no figure for them. The flops of the gated groups draw 2.52 mW of the engine's 5.90 mW of sequential
+power, and the tree buffers 6.42 mW.
+
+The register files draw 2.64 mW per clock pin that runs every cycle, so gating saves that times the
+share of idle cycles, 21.8 mW in all. A gated group saves about its power times its idle share, at most
+2.5 mW, plus part of the tree buffers above it. The register files alone bring the engine to about 26.6
+mW, above its target, so the flop groups must save at least 0.6 mW. With all groups the estimate is 24.5
+mW for the engine and 205 mW for the block, against targets of 26 mW and 220 mW. Measured figures replace
+these in the run records.
 
 Groups left on the free clock:
 
@@ -380,11 +399,14 @@ Groups left on the free clock:
 * Port flops and the result chain's output register, which face the engine's ports.
 * Groups of a few flops, where a gate and its tree cost more than they save.
 
+A group of more than about 80 flops is split over several gates with the same enable, 68 gates in all,
+so that no gated branch is deeper than the free tree below it.
+
 Clock tree. The gates are sinks of the engine's tree, and each gated net gets a tree of its own below
 its gate, because an ``ICGx1`` cannot drive more than a few flops within the clock transition limit.
-The builder places a gate earlier in the tree by the delay of its branch, and after the tree the flops'
-arrival is measured branch by branch. The engine's tree must keep its flops within its 25 ps share of
-the skew and its insertion within the plan's 300 ps.
+The builder places a gate earlier in the tree by the delay of its branch, coarsely, and after the tree
+the early branches get buffer stages up to the free flops' mean arrival. The engine's tree must keep
+its flops within its 25 ps share of the skew and its insertion within the plan's 300 ps.
 
 A register-file clock pin loads 25 fF, too much for an ``ICGx1`` (about 330 ps of transition at SS). Each
 register-file gate therefore drives the clock buffer that the pin had in release 1.0 (LVT BUFx4), and

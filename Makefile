@@ -178,13 +178,21 @@ include mk/handoff.mk
 # ECO
 # The last violations of the routed engine are repaired on its database: port buffers, slew, setup and
 # hold, then the touched nets are routed again. The result is the flow variant eco, which sign-off and
-# the top read.
+# the top read. The repairs keep the flow's barred cells out and move only new and resized cells, as the
+# top's do. If detailed routing stops with DRT-1231 (FLW-984), the ECO is run again from the routed
+# engine with the nets around the cells it named routed again too, at most three times in all.
+ENGINE_ECO_CLEAR = $(ENGINE_ECO_RESULTS)/6_0_eco.clear
+ENGINE_ECO_LOGS  = build/polar_engine/logs/asap7/polar_engine/eco
 $(ENGINE_ECO_RESULTS)/6_final.odb $(ENGINE_ECO_RESULTS)/6_final.gds &: $(ENGINE_RESULTS)/6_final.odb flow/lib/eco.tcl \
-                                                      flow/lib/eco_grid.tcl flow/polar_engine/eco_clear.txt
-	$(ENGINE) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	  ECO_SOURCE_DIR=$(CURDIR)/$(ENGINE_RESULTS) ECO_SDC=$(CURDIR)/$(ENGINE_RESULTS)/6_final.sdc \
-	  ECO_STEPS="ports design setup hold grid" ECO_GRID_REACH=2.5 \
-	  ECO_CLEAR_FILE=$(CURDIR)/flow/polar_engine/eco_clear.txt
+                                                      flow/lib/eco_grid.tcl
+	rm -f $(ENGINE_ECO_CLEAR)
+	for try in 1 2 3; do \
+	  $(ENGINE) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_$$try \
+	    ECO_SOURCE_DIR=$(CURDIR)/$(ENGINE_RESULTS) ECO_SDC=$(CURDIR)/$(ENGINE_RESULTS)/6_final.sdc \
+	    ECO_STEPS="ports design setup hold grid" ECO_GRID_REACH=2.5 ECO_DONT_USE=1 ECO_LOCK=1 ECO_SKIP_BUFFERING=1 \
+	    ECO_MAX_TRANSITION=300 ECO_CLEAR_FILE=$(CURDIR)/$(ENGINE_ECO_CLEAR) && break; \
+	  test $$try -lt 3 && grep -q FLW-0984 $(ENGINE_ECO_LOGS)/6_0_eco_$$try.log || exit 1; \
+	done
 	$(ENGINE) FLOW_VARIANT=eco do-6_report do-gds
 
 polar_engine-eco: $(ENGINE_ECO_RESULTS)/6_final.odb

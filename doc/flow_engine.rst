@@ -73,32 +73,37 @@ Engine floorplan
 Outline
 ~~~~~~~
 
-The outline is sized for 53% utilization (cells, taps and macros over the core) at placement:
+The outline is sized for 53% utilization (cells, taps and macros over the core) at placement. Release
+1.1 removes about 2,500 hold muxes and adds 68 clock gates, so the outline was derived again from the
+gated engine's placement (run E10):
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 20
+   :widths: 50 20 20
 
-   * - item
-     - um2
-   * - standard cells after scan swap and placement repair
-     - 7,150
-   * - register files (4 x 234 + 281)
-     - 1,217
-   * - total
-     - 8,367
-   * - core at 52%
+   * - item (um2)
+     - release 1.0
+     - release 1.1
+   * - synthesized cells
+     - 7,910 (55,364 cells)
+     - 7,348 (49,416 cells)
+   * - cells, taps and register files after scan swap and placement repair
+     - 8,459
+     - 7,803
+   * - core at 52% at placement
      - 16,090
+     - 15,006
 
-We take an aspect ratio of about 1.25, which gives a core of 141.804 um (2,626 sites) by 113.4 um (420
-rows). The die adds a ring of at least 1.08 um and is snapped so that both orientations of the engine
-stay on the top's tracks:
+We take an aspect ratio of about 1.25, which gives a core of 136.836 um (2,534 sites) by 109.62 um (406
+rows); release 1.0 had 141.804 um by 113.4 um. The die adds a ring of at least 1.08 um and is snapped so
+that both orientations of the engine stay on the top's tracks:
 
 * the width is 0.024 + 0.048 k um, so the M5 pins of an engine at R180 fall on M5 tracks;
 * the height is 0.032 + 0.128 n um, so the midpoint of the east edge is an M6 track and the kept M6
   tracks line up at R0 and R180.
 
-This gives a die of 143.976 um by 115.744 um. The clock pin is at y = 57.872 um, track 904.
+This gives a die of 139.032 um by 111.904 um (15,558 um2; release 1.0: 143.976 um by 115.744 um). The
+clock pin is at y = 55.952 um, track 874. The engine stood at 54% after its clock tree in E10.
 
 Macros
 ~~~~~~
@@ -186,12 +191,26 @@ Engine clock tree
 -----------------
 
 The tree builder runs with LVT buffers (BUFx4, BUFx8, BUFx12f), with the clock wires estimated on M5.
-``flow/polar_engine/pre_cts.tcl`` takes the register files' clock pins off the clock net first, so that
-the tree balances the 6,310 flops alone. ``flow/polar_engine/post_cts.tcl`` then gives each register file
-its own LVT BUFx4 beside its clock pins, and joins that buffer to the tree net, among the nearest eight
-that arrive 50 to 130 ps ahead of the flops' mean, that brings the pins closest to 40 ps ahead
-(``flow/lib/macro_clock.tcl``). Setup and hold are repaired on the built tree, with margins of 5 ps
-(20 ps from run E7) and 10 ps.
+In release 1.1 it builds below the engine's 58 register-group gates as well, and balances each gate's
+branch against the free flops by its own estimate of the branch's delay.
+``flow/polar_engine/pre_cts.tcl`` takes the ten register-file gates off the clock net first, so that the
+tree balances the flops and the register-group gates alone. ``flow/polar_engine/post_cts.tcl`` then puts
+each register-file gate with an LVT BUFx4 beside its macro pin, and joins the gate to the tree net,
+within 80 um, that brings the pin nearest to 40 ps ahead of the free flops' mean
+(``flow/lib/macro_clock.tcl``). The early branches, gated or free, then get buffer stages up to the free
+flops' mean, as the top's register trees do, as high in the tree as each branch's latest flop allows
+within 10 ps. Setup and hold are repaired on the built tree, with margins of 20 ps and 10 ps.
+
+The first gated tree, with branches of up to 256 flops, put the free flops at 359 ps and the gated ones
+at 285 to 351 ps, and hold repair took 3,460 buffers. With the branches split to about 64 flops (run E10),
+the builder left the gated flops at 273 to 334 ps against the free flops' mean of 324 ps. 44 balance
+buffers brought every flop to 309 to 338 ps (mean 323 ps, at SS on placement parasitics), the
+register-file pins came 4 to 27 ps ahead of the mean, setup was met, and hold repair added 2,810 buffers
+(2.5% of the cell area). The worst hold endpoints before repair were scan inputs and the data inputs
+of port registers (-53 ps at ``dispatch_cinit_q[0]/SI``); how the buffers split between the two was not
+counted.
+
+Release 1.0 figures follow.
 
 On the first tree (run E6) the flops' mean arrival was 271 ps at SS with placement parasitics, the
 register files' clock pins arrived 7 to 25 ps ahead of it, and hold repair added 1,282 buffers. Taps from
@@ -219,13 +238,30 @@ that meets logic directly, ``repair_design``, setup and hold repair, then the ne
 moved or were resized, and the nets of every cell within 1 um of a changed cell, lose their wires and
 are routed again (``global_route -start_incremental`` and ``-end_incremental``, then
 ``detailed_route``). The result is the flow variant ``eco``, from which the final report, the GDS and the
-views are written (``make polar_engine-eco``).
+views are written (``make polar_engine-eco``). From release 1.1 the repairs take the top's cell options:
+the flow's barred cells stay barred (release 1.0's ECO used 31 HB4xp67 hold buffers), only new and
+resized cells are legalized, and transition is held to 300 ps. Setup is repaired by sizing and pin swaps
+alone (``ECO_SKIP_BUFFERING``), because on E10 the first setup move stopped with RSZ-0074 on a scan-enable
+fanout net whose global route reached 1 of its 83 pins; sizing alone brought that trial to +20 ps.
 
 The ECO's detailed routing can stop with DRT-1231 on a pin that no edit touched (a flop's SE pin on S1,
-``u_chain_stage.entries[5][1]/SI`` on E8). A second ``detailed_route`` in the same session did not
-recover (313 markers left on E8), so the cells that DRT-1231 names are listed in
-``flow/polar_engine/eco_clear.txt``, and every net within 2 um of them is routed again from the start.
-On E8 the ECO then ended with no violation. A new engine netlist can need another entry.
+``u_chain_stage.entries[5][1]/SI`` on E8), and a second ``detailed_route`` in the same session did not
+recover (313 markers left on E8). Distance from the edits is no guide. In a first trial on the
+release-1.0 base database, with the nets of every cell within 2.5 um of a changed cell routed again, the
+router stopped at ``u_list_decoder.u_leaf_update.g_path[0].own_alpha2[7]/SE``, 21.5 um from the nearest
+new cell, and in the next try at the SE pin of ``u_list_decoder.u_crc_check.payload[2][47]``. E8's pin
+and these two are M2 shapes of scan flops (SE of SDFHx1 is an M2 bar 1 um long), and on the release-1.0
+base database each of them is covered by a kept wire that runs along it across a gcell boundary. We take
+it that a worker whose edge falls on that boundary meets the pin through the kept wire but holds none of
+the pin's access points.
+
+The ECO therefore also routes again every kept net whose wire runs along a pin shape on the lowest
+routing layer across a gcell boundary, among them the nets of E8's pin and the trial's two. Should
+DRT-1231 still stop the router, the script adds the named cell to ``6_0_eco.clear`` in the results folder
+and stops with FLW-984. Make then runs the ECO again from the routed engine, with every net within 2 um
+of the listed cells routed again too, three tries at most. In the ECO trial on the release-1.0 base
+database the query found 262 such nets, and the first try routed 2,054 nets to no violation in five
+iterations.
 
 The ECO also adds supply straps (step ``grid``, ``flow/lib/eco_grid.tcl``). On S4 the worst static drop
 (0.77% of VDD, 4.84 mV at ``clkbuf_macro_0``) sat in rows that end at a macro's halo or at the channel
@@ -257,10 +293,11 @@ The engines stand at R0 in the west row (``u_engine_4`` to ``u_engine_7`` north 
 the east row (``u_engine_3`` to ``u_engine_0`` north to south), found by the master name. The spine is
 40.008 um wide, so an R180 engine's M5 pins stay on tracks. The channel between engines is the smallest
 that keeps every engine's y on a multiple of 0.192 um (M4 and M6 together) with at least 10 um, 10.016
-um, so the engine pitch is 125.76 um. The stack is centred on the die centre, with a band of 27 um above
-and below for the LLR ports, the enumerator and the demapper (north) and the collector, the register
-port and the AXI, DCI and scan ports (south). The die is 330.168 um by 546.968 um. Channels between
-engines are hard placement blockages.
+um, so the engine pitch is 121.92 um (125.76 um in release 1.0). The stack is centred on the die centre,
+with a band of 27 um above and below for the LLR ports, the enumerator and the demapper (north) and the
+collector, the register port and the AXI, DCI and scan ports (south). The die is 320.312 um by 531.608 um
+(330.168 um by 546.968 um in release 1.0), with the die centre at the same phase of the M6 and M7 tracks
+as before. Channels between engines are hard placement blockages.
 
 The clock pin is on M7 at the centre of the north edge, snapped to the nearest M7 track (12 nm west of
 the centre, since no die width keeps both the M5 pins and the M7 centre on tracks).
@@ -275,6 +312,7 @@ Open points
 -----------
 
 * ``make polar_engine-check`` fails once utilization leaves 53% +- 3.
-* The ECO stage needs a clear list against DRT-1231 (see above), kept by hand.
+* The ECO finds the nets to route again against DRT-1231 by query, with a retry from a generated list
+  as a backstop (see above); the backstop has not yet been needed on the engine.
 * The ECO's strap pairs serve rows that end at macros and channels; a change of floorplan that moves
   the core straps can move the row ends that need them (the step finds them anew each run).

@@ -70,6 +70,52 @@ proc eco_inst_states {} {
   return $states
 }
 
+proc eco_box {box} {
+  return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# Nets of every standard cell that comes within reach (um) of one of the boxes, in bins of 2 um along x
+proc eco_nets_near {block boxes reach_um} {
+  set reach [expr {round($reach_um * [$block getDbUnitsPerMicron])}]
+  set bin [expr {2 * [$block getDbUnitsPerMicron]}]
+  set bins {}
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    set area [list [expr {$x0 - $reach}] [expr {$y0 - $reach}] [expr {$x1 + $reach}] [expr {$y1 + $reach}]]
+    for {set b [expr {[lindex $area 0] / $bin}]} {$b <= [lindex $area 2] / $bin} {incr b} {
+      dict lappend bins $b $area
+    }
+  }
+  set nets {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set near 0
+    for {set b [expr {[$box xMin] / $bin}]} {!$near && $b <= [$box xMax] / $bin} {incr b} {
+      if {![dict exists $bins $b]} {
+        continue
+      }
+      foreach area [dict get $bins $b] {
+        lassign $area x0 y0 x1 y1
+        if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+          set near 1
+          break
+        }
+      }
+    }
+    if {$near} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+          dict set nets [[$iterm getNet] getName] 1
+        }
+      }
+    }
+  }
+  return [dict keys $nets]
+}
+
 set block [ord::get_db_block]
 set before [eco_net_pins]
 set before_insts [eco_inst_states]
@@ -116,8 +162,15 @@ if {$eco_estimate} {
 if {"design" in $::env(ECO_STEPS)} {
   repair_design
 }
+# With ECO_SKIP_BUFFERING = 1 setup is repaired by sizing and swaps alone. Adding or removing a buffer
+# needs the net's global route, which the routed engine of run E10 lacked for a scan-enable fanout net
+# (RSZ-0074, 1 of 83 pins); by sizing alone the same repair reached +20 ps.
 if {"setup" in $::env(ECO_STEPS)} {
-  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+  set setup_options {}
+  if {[env_var_exists_and_non_empty ECO_SKIP_BUFFERING] && $::env(ECO_SKIP_BUFFERING)} {
+    lappend setup_options -skip_buffering -skip_buffer_removal
+  }
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose {*}$setup_options
 }
 if {"hold" in $::env(ECO_STEPS)} {
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
@@ -170,67 +223,140 @@ dict for {name state} [eco_inst_states] {
     dict set changed $name 1
   }
 }
-set reach [expr {[$block getDbUnitsPerMicron] * 1}]
 set boxes {}
 foreach name [dict keys $changed] {
   set inst [$block findInst $name]
-  if {[[$inst getMaster] isBlock]} {
-    continue
-  }
-  set box [$inst getBBox]
-  lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
-    [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
-}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    continue
-  }
-  set box [$inst getBBox]
-  foreach area $boxes {
-    lassign $area x0 y0 x1 y1
-    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
-      foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne "NULL"} {
-          dict set touched [[$iterm getNet] getName] 1
-        }
-      }
-      break
-    }
+  if {![[$inst getMaster] isBlock]} {
+    lappend boxes [eco_box [$inst getBBox]]
   }
 }
-# The router can stop with DRT-1231 on a pin of a cell that no edit touched, once its neighbours' wires
-# are fixed around it, and a second detailed_route in the same session does not recover (engine run E8:
-# 313 markers left). The cells it named are listed in ECO_CLEAR_FILE, and every net within 2 um of them
-# is routed again as well.
+foreach name [eco_nets_near $block $boxes 1] {
+  dict set touched $name 1
+}
+
+# PIN SPLITS
+# DRT-1231 can stop the router where a kept wire runs along a pin shape on the lowest routing layer across
+# a gcell boundary. A worker whose edge falls there meets the pin through the wire but may hold none of
+# the pin's access points. The scan flops' SE and SI pins are such shapes (SE is an M2 bar 1 um long), and
+# the three pins at which DRT-1231 has stopped the engine's ECO (E8, and two tries of a trial on the
+# release-1.0 base database) are all found this way. With ECO_CLEAR_FILE such nets lose their wires too.
 if {[env_var_exists_and_non_empty ECO_CLEAR_FILE]} {
-  set input [open $::env(ECO_CLEAR_FILE)]
-  set clear_names {}
-  foreach line [split [read $input] \n] {
-    set line [string trim $line]
-    if {$line ne "" && ![string match #* $line]} {
-      lappend clear_names $line
-    }
+  set layer [[ord::get_db_tech] findLayer $::env(MIN_ROUTING_LAYER)]
+  set gcells [$block getGCellGrid]
+  if {$gcells eq "NULL"} {
+    utl::error FLW 989 "the database has no gcell grid, so the pins split by gcell boundaries cannot be found"
   }
-  close $input
-  set reach [expr {[$block getDbUnitsPerMicron] * 2}]
-  foreach name $clear_names {
-    set blocked [$block findInst $name]
-    if {$blocked eq "NULL"} {
-      utl::error FLW 985 "ECO clear list names $name, which is not in the database"
+  set lines [list x [$gcells getGridX] y [$gcells getGridY]]
+
+  # pin shapes on the layer that a gcell boundary crosses, by net
+  set crossings {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      continue
     }
-    set area [$blocked getBBox]
-    foreach inst [$block getInsts] {
-      set box [$inst getBBox]
-      if {[[$inst getMaster] isBlock] || [$box xMax] < [$area xMin] - $reach || [$box xMin] > [$area xMax] + $reach || \
-          [$box yMax] < [$area yMin] - $reach || [$box yMin] > [$area yMax] + $reach} {
+    set origin [$inst getBBox]
+    set flip_x [expr {[$inst getOrient] in {MY R180}}]
+    set flip_y [expr {[$inst getOrient] in {MX R180}}]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [dict exists $touched [$net getName]]} {
         continue
       }
-      foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne "NULL"} {
-          dict set touched [[$iterm getNet] getName] 1
+      foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach shape [$mpin getGeometry] {
+          if {[$shape getTechLayer] ne $layer} {
+            continue
+          }
+          if {$flip_x} {
+            set x0 [expr {[$origin xMax] - [$shape xMax]}]
+            set x1 [expr {[$origin xMax] - [$shape xMin]}]
+          } else {
+            set x0 [expr {[$origin xMin] + [$shape xMin]}]
+            set x1 [expr {[$origin xMin] + [$shape xMax]}]
+          }
+          if {$flip_y} {
+            set y0 [expr {[$origin yMax] - [$shape yMax]}]
+            set y1 [expr {[$origin yMax] - [$shape yMin]}]
+          } else {
+            set y0 [expr {[$origin yMin] + [$shape yMin]}]
+            set y1 [expr {[$origin yMin] + [$shape yMax]}]
+          }
+          dict for {axis positions} $lines {
+            lassign [expr {$axis eq "x" ? [list $x0 $x1] : [list $y0 $y1]}] low high
+            set i [expr {[lsearch -sorted -integer -bisect $positions $low] + 1}]
+            for {} {$i < [llength $positions] && [lindex $positions $i] < $high} {incr i} {
+              dict lappend crossings [$net getName] [list $axis [lindex $positions $i] $x0 $y0 $x1 $y1]
+            }
+          }
         }
       }
     }
+  }
+
+  # those that a wire of the net overlaps across the boundary
+  set split_nets {}
+  set iterator [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  dict for {name pins} $crossings {
+    set wire [[$block findNet $name] getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set split 0
+    $iterator begin $wire
+    while {!$split && [$iterator getNextPath $path]} {
+      while {!$split && [$iterator getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia] || [$shape getTechLayer] ne $layer} {
+          continue
+        }
+        foreach pin $pins {
+          lassign $pin axis position x0 y0 x1 y1
+          set left [expr {max([$shape xMin], $x0)}]
+          set right [expr {min([$shape xMax], $x1)}]
+          set bottom [expr {max([$shape yMin], $y0)}]
+          set top [expr {min([$shape yMax], $y1)}]
+          lassign [expr {$axis eq "x" ? [list $left $right] : [list $bottom $top]}] low high
+          if {$left < $right && $bottom < $top && $low <= $position && $position <= $high} {
+            set split 1
+            break
+          }
+        }
+      }
+    }
+    if {$split} {
+      lappend split_nets $name
+      dict set touched $name 1
+    }
+  }
+  utl::info FLW 997 "[llength $split_nets] nets have a wire along a pin across a gcell boundary"
+}
+
+# CLEAR LIST
+# Cells that DRT-1231 named in an earlier try of this ECO (ECO_CLEAR_FILE, written below). Every net
+# within 2 um of them is routed again as well.
+set clear_names {}
+if {[env_var_exists_and_non_empty ECO_CLEAR_FILE] && [file exists $::env(ECO_CLEAR_FILE)]} {
+  set input [open $::env(ECO_CLEAR_FILE)]
+  set clear_names [split [string trim [read $input]] \n]
+  close $input
+}
+set boxes {}
+foreach name $clear_names {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    utl::warn FLW 985 "clear list names $name, which is not in the database"
+  } else {
+    lappend boxes [eco_box [$inst getBBox]]
+  }
+}
+if {[llength $boxes] > 0} {
+  set clear_nets [eco_nets_near $block $boxes 2]
+  utl::info FLW 983 "[llength $clear_nets] nets around [llength $boxes] cells of the clear list"
+  foreach name $clear_nets {
+    dict set touched $name 1
   }
 }
 
@@ -295,7 +421,25 @@ if {$rerouted > 0} {
   if {[env_var_exists_and_non_empty OR_SEED]} {
     lappend route_args -or_seed $::env(OR_SEED)
   }
-  detailed_route {*}$route_args
+
+  # Should DRT-1231 still stop the router, the session cannot be routed on (on E8 a second detailed_route
+  # there left 313 markers). With ECO_CLEAR_FILE the cells it named are added to that list, and the round
+  # stops with FLW-984 so that it can be run again from its source database.
+  if {[catch {tee -variable route_log [list detailed_route {*}$route_args]} message options]} {
+    set new_names {}
+    foreach {line name} [regexp -all -inline {DRT-1231\] Pin (\S+)/\S+ does not have access point} $route_log] {
+      if {$name ni $clear_names && $name ni $new_names && [$block findInst $name] ne "NULL"} {
+        lappend new_names $name
+      }
+    }
+    if {[env_var_exists_and_non_empty ECO_CLEAR_FILE] && [llength $new_names] > 0} {
+      set output [open $::env(ECO_CLEAR_FILE) a]
+      puts $output [join $new_names \n]
+      close $output
+      utl::error FLW 984 "DRT-1231 at [join $new_names {, }], added to $::env(ECO_CLEAR_FILE); run the round again"
+    }
+    return -options $options $message
+  }
 }
 
 filler_placement $::env(FILL_CELLS)

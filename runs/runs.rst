@@ -430,7 +430,47 @@ clock tree. A dash means the stage did not produce the figure.
      - \-
      - \-
      - 38 files; reproduction within 2.6 ps of S15; files equal to H1's but for dates and the run named
+   * - S16
+     - polar_engine
+     - ``make polar_engine-signoff`` on a rebuild of release 1.0 from an empty build folder, the baseline of the clock gating
+     - fb80757
+     - +26.4
+     - 0
+     - +8.8
+     - \-
+     - 0 beyond stock rules
+     - SIGNOFF PASS, 28 checks; 48.39 mW with sign-off's instance powers and activity by group
+   * - E10
+     - polar_engine
+     - gated RTL to GDS on the new outline (139.032 x 111.904 um): tree with register-file taps and balance, ECO by query
+     - 0c17f29
+     - +18.5
+     - 0
+     - \-
+     - 0 (M2 47%, M3 42%)
+     - 0 after the ECO's routing
+     - 49,416 cells synthesized, 7,803 um2 placed; flops 309 to 338 ps at the tree; about 3,400 hold buffers
+   * - S17
+     - polar_engine
+     - ``make polar_engine-signoff NUM_CORES=5`` on E10
+     - 0c17f29
+     - +18.5
+     - 0
+     - +4.2 (FF)
+     - \-
+     - 0 beyond stock rules (36 windows)
+     - SIGNOFF FAIL: 27 checks pass, ``rtl`` fails (2,732 of 5,753 next states unproven, pending); 21.94 mW, utilization 55.5%, skew 48.9 ps
+   * - T12
+     - pdcch_decoder
+     - synthesis to global routing on E10's views, die 320.312 x 531.608 um
+     - 0c17f29
+     - +3.1 at the tree (15 ps margin)
+     - \-
+     - 751 hold buffers at the tree
+     - stopped: DRT-0073 at ``dispatch_desc_cinit[0]`` of two engines
+     - \-
+     - taps 323.8 to 324.2 ps, engine flops 587.2 ps on placement parasitics
 
 Records: ``engine_first_synthesis.rst`` (E1 to E5), ``top_first_placement.rst`` (T1, T2), ``mutants_first.rst`` (M1),
 ``mutants_second.rst`` (M2), ``engine_first_route.rst`` (E6, S1), ``top_first_route.rst`` (T3, T4),
-``second_pass.rst`` (E8, S4, T5), ``third_pass.rst`` (E9, S5, S6, T5 trials, T6), ``fourth_pass.rst`` (T7, S7, T8), ``fifth_pass.rst`` (S8, T9, T10), ``sixth_pass.rst`` (T11, S9, T11 final), ``seventh_pass.rst`` (S10, S11, flat timing), ``eighth_pass.rst`` (S12, drc draws), ``ninth_pass.rst`` (S13, S14, H1, S15, H2, margins, drc draws).
+``second_pass.rst`` (E8, S4, T5), ``third_pass.rst`` (E9, S5, S6, T5 trials, T6), ``fourth_pass.rst`` (T7, S7, T8), ``fifth_pass.rst`` (S8, T9, T10), ``sixth_pass.rst`` (T11, S9, T11 final), ``seventh_pass.rst`` (S10, S11, flat timing), ``eighth_pass.rst`` (S12, drc draws), ``ninth_pass.rst`` (S13, S14, H1, S15, H2, margins, drc draws), ``tenth_pass.rst`` (S16, E10, S17, T12: clock gating).

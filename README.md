@@ -10,6 +10,12 @@ placed eight times, with one 128x64 channel buffer and four 64x64 path memories 
 
 ![Routed top (T11 variant final, signed off in S11): the H-tree in red, the register trees in orange and the top's own cells in grey, over the eight engine outlines](runs/pdcch_decoder_route.png)
 
+Release 1.1 is in progress: the engine gates its register files' clocks and ten register groups
+(`doc/plan.rst`, clock gating in the engine), and the gated engine, rebuilt on a smaller outline, is
+rebuilt (E10) and through sign-off (S17) at 21.9 mW against 48.4 mW in release 1.0, with one check open
+(`rtl`). The top is being rebuilt on it; until its sign-off, the top's figures, the hand-off and the
+integration notes are those of release 1.0. See Release 1.1 below.
+
 Release 1.0 (tag `v1.0`): both levels rebuilt from RTL in a clean clone with an empty build folder
 and signed off with sign-off's release bars (run S15): SIGNOFF PASS for the engine (29 checks) and the
 top (30 checks), with lock, goals and record compared, and every project layout check passing. The
@@ -74,11 +80,25 @@ Open, each with its reason:
 - The top's margins are thin: setup +8.3 ps at SS on `dci_ready` into the DCI collector's counters, and
   hold +5.0 ps at FF in scan shift on `axi_wdata` into the AXI registers. What limits each and what
   would raise it is in runs/ninth_pass.rst; each fix needs the top rebuilt.
-- The engine's ECO (E9, signed off in S6 and S8) was made before the ECO barred the flow's banned cells,
-  and holds 31 HB4xp67 hold buffers. It also needs a hand-kept list of cells around which nets are routed
-  again against DRT-1231 (`flow/polar_engine/eco_clear.txt`, one cell); the ECO stops (FLW-985) if a
-  listed cell is missing from the netlist. A query in its place and the top's cell options need the
-  engine rebuilt and both levels signed off again, which waits for another engine change.
+- Release 1.0's engine ECO (E9, signed off in S6 and S8) holds 31 HB4xp67 hold buffers and needed a
+  hand-kept clear list against DRT-1231. The ECO of release 1.1 finds its nets by query and keeps the
+  barred cells out (E10, S17, no HB4xp67); the top's sign-off on that engine is still to come.
+- Sign-off's `rtl` check fails on the gated engine (S17): the next states of 2,732 of 5,753 registers are
+  reported as differing from the RTL, while its outputs, clocks, resets and register-file inputs are
+  proved; `equiv` against the synthesized netlist and `gatesim` pass, and `make check-gate_equivalence` proves the RTL
+  equal to release 1.0. The cause is not found; the row stands in `signoff/pending`.
+- The gated engine's utilization is 55.5% (specification 53%) after about 3,400 hold buffers, its own
+  clock skew 48.9 ps against its 25 ps share of the budget, and its hold at FF +4.2 ps (S17). The outline
+  was derived from the placed area, before hold repair.
+- The top's rebuild on the gated engine (T12) stopped at global routing with DRT-0073 at the
+  `dispatch_desc_cinit[0]` pins of two engines, whose abstract holes hold a neighbouring pin's M5 wire.
+- Release 1.1 is not complete: the top has not been rebuilt to GDS on the gated engine, so the block's
+  power target (at most 220 mW, 395.5 mW in release 1.0), the top's outline, timing and layout checks,
+  the hand-off and the integration notes for release 1.1 are open. The engine's figures are in the
+  Release 1.1 section.
+- In release 1.1 the engine's setup ECO repairs by sizing and pin swaps alone, because rebuffering
+  stopped with RSZ-0074 on a scan-enable net whose global route reached 1 of its 83 pins (E10). The
+  cause of the missing route was not found.
 - The hand-off SDC counts port delays from sign-off's SS reference registers at every corner, so at FF
   it reads port hold up to 2.6 ps lower than sign-off (H1).
 - Until 3da7efc the flat timing check read the stock Liberty files, with which 2,260 flops behind clock
@@ -94,9 +114,31 @@ Open, each with its reason:
 - The register files' timing and power views are typical only, so every slack, power and drop figure that
   touches them is an estimate.
 
+## Release 1.1 (in progress)
+
+The change, its measurements and its review are in the plan's section on clock gating and in the design
+review (DR-22 to DR-27); the runs are in runs/tenth_pass.rst.
+
+| figure | release 1.0 (S16, a rebuild at fb80757) | release 1.1 engine (S17) |
+|---|---|---|
+| engine power at SS, workload run | 48.4 mW | 21.9 mW (goal at most 26 mW) |
+| engine outline | 143.976 x 115.744 um (16,664 um2) | 139.032 x 111.904 um (15,558 um2) |
+| synthesized cells | 55,364 | 49,416 |
+| clock gates | 0 | 68 (10 on register-file clocks) |
+| setup, hold | +26.4 ps, +8.8 ps | +18.5 ps, +4.2 ps (FF) |
+| utilization | 53.8% | 55.5% (specification 53%) |
+| clock latency, skew at SS (engine flops) | 231.0 ps, 24.4 ps | 272.5 ps, 48.9 ps |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL on `rtl` alone (pending) |
+
+What has run for release 1.1: the locked bench at both levels (all twelve runs pass, cycles unchanged),
+`make check-gate_equivalence` (every register, output and register-file input proved equal to release
+1.0 with the gates taken as enables), the four-state check, coverage and mutants at both levels, the
+engine to GDS (E10) and its sign-off (S17). What has not: the top's rebuild and sign-off, the layout
+checks across both levels, the hand-off and the release run.
+
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`. The release run built commit 1b4bc1c; the commits from there
+Release 1.0 is the commit tagged `v1.0` (7bbb5a3). The release run built commit 1b4bc1c; the commits from there
 to `v1.0` change documents, run records, the hand-off scripts, the layout-picture rule, one report
 target, and the reports that the flat timing and clock insertion checks write for the hand-off (their
 verdicts unchanged), and no RTL, constraint, flow configuration or sign-off configuration (`git diff

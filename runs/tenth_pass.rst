@@ -181,5 +181,8 @@ collector's ``sent_count_plus_one``), and hold repair added 751 buffers.
 Global routing stopped with DRT-0073: no access point for ``dispatch_desc_cinit[0]`` on ``u_engine_4``
 (R0) and ``u_engine_0`` (R180). In the engine's abstract that M4 pin (138.832 to 139.032 um, y 13.056
 to 13.176 um) keeps two 24 nm M5 pieces of its own net, and the M5 wire of ``dispatch_desc_cinit[1]``
-runs 24 nm beside them through the hole above it. Not run: the top's detailed routing, ECO, sign-off,
+runs 24 nm beside them through the 0.2 um opening above it, on the middle one of the opening's M5 tracks,
+so no via from the top's M5 fits beside it. The abstract keeps 257 foreign shapes inside pin holes in
+all; this is the one pin that lost every access point. Keeping the engine's M5 out of the openings above
+the M4 pins of other nets needs the engine routed again. Not run: the top's detailed routing, ECO, sign-off,
 the layout checks and the hand-off.

@@ -190,7 +190,7 @@ $(ENGINE_ECO_RESULTS)/6_final.odb $(ENGINE_ECO_RESULTS)/6_final.gds &: $(ENGINE_
 	  $(ENGINE) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_$$try \
 	    ECO_SOURCE_DIR=$(CURDIR)/$(ENGINE_RESULTS) ECO_SDC=$(CURDIR)/$(ENGINE_RESULTS)/6_final.sdc \
 	    ECO_STEPS="ports design setup hold grid" ECO_GRID_REACH=2.5 ECO_DONT_USE=1 ECO_LOCK=1 ECO_SKIP_BUFFERING=1 \
-	    ECO_MAX_TRANSITION=300 ECO_CLEAR_FILE=$(CURDIR)/$(ENGINE_ECO_CLEAR) && break; \
+	    ECO_MAX_TRANSITION=300 ECO_PIN_KEEPOUT=1 ECO_CLEAR_FILE=$(CURDIR)/$(ENGINE_ECO_CLEAR) && break; \
 	  test $$try -lt 3 && grep -q FLW-0984 $(ENGINE_ECO_LOGS)/6_0_eco_$$try.log || exit 1; \
 	done
 	$(ENGINE) FLOW_VARIANT=eco do-6_report do-gds

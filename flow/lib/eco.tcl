@@ -120,6 +120,61 @@ set block [ord::get_db_block]
 set before [eco_net_pins]
 set before_insts [eco_inst_states]
 remove_fillers
+
+# PIN KEEP-OUT
+# With ECO_PIN_KEEPOUT = 1 (a hardened block) no wire runs on the routing layer above a port's pin within
+# one pitch of that layer around it, so that the level above finds every track over the pin free. In
+# T12 the top's pin access found no point at dispatch_desc_cinit[0] of the engine of run E10 (DRT-0073):
+# the M5 wires of its neighbours cinit[1] and cinit[2] ran across it inside the opening that the
+# abstract leaves over the pin, and its own M5 wire took the third track (the top only reaches a block's
+# pin by a via up). A routing obstruction on the layer above covers each such pin while the ECO routes;
+# every net with a wire there is routed again, and the obstructions are removed before the database is
+# written, so that the abstract shows the free tracks. Made before incremental global routing starts, so
+# that the new guides avoid them.
+set ::keepouts {}
+set keepout_nets {}
+if {[env_var_exists_and_non_empty ECO_PIN_KEEPOUT] && $::env(ECO_PIN_KEEPOUT)} {
+  source [file join $::env(PROJECT_ROOT) flow lib eco_grid.tcl]
+  set tech [ord::get_db_tech]
+  set die [$block getDieArea]
+  set keepout_boxes {}
+  foreach port [$block getBTerms] {
+    if {[$port getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach bpin [$port getBPins] {
+      foreach box [$bpin getBoxes] {
+        set layer [$box getTechLayer]
+        if {$layer eq "NULL" || [$layer getRoutingLevel] == 0} {
+          continue
+        }
+        set upper [$tech findRoutingLayer [expr {[$layer getRoutingLevel] + 1}]]
+        if {$upper eq "NULL"} {
+          continue
+        }
+        set reach [$upper getPitch]
+        set x0 [expr {max([$die xMin], [$box xMin] - $reach)}]
+        set y0 [expr {max([$die yMin], [$box yMin] - $reach)}]
+        set x1 [expr {min([$die xMax], [$box xMax] + $reach)}]
+        set y1 [expr {min([$die yMax], [$box yMax] + $reach)}]
+        lappend ::keepouts [odb::dbObstruction_create $block $upper $x0 $y0 $x1 $y1]
+        dict lappend keepout_boxes [$upper getName] [list $x0 $y0 $x1 $y1]
+      }
+    }
+  }
+  set keepout_nets [eco_grid_nets_near $block $keepout_boxes 0]
+  utl::info FLW 978 "[llength $::keepouts] pin keep-outs on the layer above the ports' pins, [llength $keepout_nets] nets with a wire in them"
+}
+proc eco_remove_keepouts {} {
+  foreach obstruction $::keepouts {
+    odb::dbObstruction_destroy $obstruction
+  }
+  if {[llength $::keepouts] > 0} {
+    utl::info FLW 977 "[llength $::keepouts] pin keep-outs removed"
+  }
+  set ::keepouts {}
+}
+
 global_route -start_incremental
 
 # EDITS
@@ -360,13 +415,14 @@ if {[llength $boxes] > 0} {
   }
 }
 
-foreach name $grid_nets {
+foreach name [concat $grid_nets $keepout_nets] {
   dict set touched $name 1
 }
 
 # A round that does not route writes its database and its nets to route again
 if {!$eco_route} {
   global_route -end_incremental
+  eco_remove_keepouts
   file mkdir $::env(RESULTS_DIR)
   write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
   set output [open $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).touched w]
@@ -442,6 +498,7 @@ if {$rerouted > 0} {
   }
 }
 
+eco_remove_keepouts
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

@@ -34,11 +34,12 @@ export SYNTH_ARGS            = -noabc
 export SYNTH_HIERARCHICAL    = 0
 export SYNTH_HDL_FRONTEND    = slang
 export SYNTH_MEMORY_MAX_BITS = 8192
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/lib/synth_canonicalize.tcl
 
 # FLOORPLAN
 # Outline derived in the flow notes from the engine outline, the spine and the two bands
-export DIE_AREA  = 0 0 320.312 531.608
-export CORE_AREA = 1.080 1.080 319.232 530.528
+export DIE_AREA  = 0 0 325.688 539.288
+export CORE_AREA = 1.080 1.080 324.608 538.208
 export FOOTPRINT_TCL      = $(BLOCK_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/lib/post_floorplan.tcl
 export TAPCELL_TCL        = $(PROJECT_ROOT)/flow/lib/tapcell.tcl

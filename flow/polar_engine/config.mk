@@ -35,11 +35,12 @@ export SYNTH_HDL_FRONTEND = slang
 
 # The decoder tables are ROMs, mapped to logic
 export SYNTH_MEMORY_MAX_BITS = 8192
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/lib/synth_canonicalize.tcl
 
 # FLOORPLAN
 # Outline derived in the flow notes from the synthesized area
-export DIE_AREA  = 0 0 139.032 111.904
-export CORE_AREA = 1.080 1.080 137.916 110.700
+export DIE_AREA  = 0 0 141.672 113.696
+export CORE_AREA = 1.080 1.080 140.562 112.590
 export FOOTPRINT_TCL      = $(BLOCK_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/lib/post_floorplan.tcl
 export TAPCELL_TCL        = $(PROJECT_ROOT)/flow/lib/tapcell.tcl

@@ -48,6 +48,15 @@ buffers are RVT. The stock adder map is left out and Yosys runs without its own 
 (``SYNTH_ARGS = -noabc``), which gives faster arithmetic at this size. The decoder tables are ROMs and
 map to logic, so the memory limit is raised to 8,192 bits. The RTL is read through slang.
 
+Register arrays are mapped to flops word by word as soon as the RTL is read
+(``flow/lib/synth_canonicalize.tcl``, ``memory -nowiden``), before synthesis can merge their words into
+wider ones. The gated engine of release 1.1 (E10) was synthesized without this step, and several arrays
+came out merged: the four CRC payload words of 140 bits as one word of 560, so that word 1, bit 0 was
+named ``u_crc_check.payload[0][140]``. Sign-off pairs the netlist's registers with the RTL's by name, and
+on E10 (run S17) it found 614 registers of the RTL without a partner and reported 2,732 next states as
+differing. A trial synthesis with the step names every payload flop by its word again and leaves no flop
+without a name.
+
 The platform maps every flop to DFFHQx4, which has no scan twin, so ``DFFHQx4`` is added to
 ``DONT_USE_CELLS``. The platform overwrites that variable in its own configuration, so the Makefile
 passes it on make's command line.
@@ -73,9 +82,9 @@ Engine floorplan
 Outline
 ~~~~~~~
 
-The outline is sized for 53% utilization (cells, taps and macros over the core) at placement. Release
-1.1 removes about 2,500 hold muxes and adds 68 clock gates, so the outline was derived again from the
-gated engine's placement (run E10):
+The outline is sized for 53% utilization (cells, taps and macros over the core). Release 1.1 removes
+about 2,500 hold muxes and adds 68 clock gates, so the outline was first derived again from the gated
+engine's placement (run E10), for 52% at placement:
 
 .. list-table::
    :header-rows: 1
@@ -94,16 +103,21 @@ gated engine's placement (run E10):
      - 16,090
      - 15,006
 
-We take an aspect ratio of about 1.25, which gives a core of 136.836 um (2,534 sites) by 109.62 um (406
-rows); release 1.0 had 141.804 um by 113.4 um. The die adds a ring of at least 1.08 um and is snapped so
-that both orientations of the engine stay on the top's tracks:
+With a core of 136.836 um by 109.62 um (die 139.032 um by 111.904 um), E10 ended at 55.5% of its core
+after the clock tree, hold repair and ECO (about 3,400 hold buffers), against 53.8% for release 1.0. The
+cells, taps and register files of E10's final database cover 8,325 um2, and the outline is sized again
+from that figure for 53.5%: a core of about 15,560 um2. At an aspect ratio of 1.25 this would be 413
+rows, but with 413 rows the clock pin at the midpoint of the east edge falls on the M6 track of a strap
+pair (FLW-0921 in E12's first floorplan), so the core takes 411 rows and is wider: 140.238 um (2,597
+sites) by 110.97 um (411 rows), 15,562 um2; release 1.0 had 141.804 um by 113.4 um. The die adds a ring
+of at least 1.08 um and is snapped so that both orientations of the engine stay on the top's tracks:
 
 * the width is 0.024 + 0.048 k um, so the M5 pins of an engine at R180 fall on M5 tracks;
 * the height is 0.032 + 0.128 n um, so the midpoint of the east edge is an M6 track and the kept M6
   tracks line up at R0 and R180.
 
-This gives a die of 139.032 um by 111.904 um (15,558 um2; release 1.0: 143.976 um by 115.744 um). The
-clock pin is at y = 55.952 um, track 874. The engine stood at 54% after its clock tree in E10.
+This gives a die of 142.44 um by 113.184 um (16,122 um2; E10: 139.032 um by 111.904 um; release 1.0:
+143.976 um by 115.744 um). The clock pin is at y = 56.592 um, track 884, 0.096 um below the nearest strap.
 
 Macros
 ~~~~~~
@@ -263,6 +277,18 @@ of the listed cells routed again too, three tries at most. In the ECO trial on t
 database the query found 262 such nets, and the first try routed 2,054 nets to no violation in five
 iterations.
 
+The ECO also keeps the tracks over the engine's port pins free for the top (``ECO_PIN_KEEPOUT``). The
+top reaches an engine pin by a via up from the pin's layer, and the abstract leaves an opening above each
+pin. In T12 the top's global routing stopped with DRT-0073 at ``dispatch_desc_cinit[0]`` of E10: the M5
+wires of its neighbours ``cinit[1]`` and ``cinit[2]`` ran across the pin inside the opening, and its own
+M5 wire, which the abstract shows as an obstruction, took the third track. A pin-access session on T12's
+placement with the engine abstract edited passed once either the neighbours' M5 shapes or the
+obstruction over the pin were taken out, and failed on the abstract as written. The ECO therefore puts
+a routing obstruction on the layer above every port pin, over the pin widened by one pitch of that
+layer, while it routes; every net with a wire there is routed again and reaches its pin on the pin's own
+layer, and the obstructions are removed before the database is written, so the abstract shows the
+tracks free. On E10's routed engine 290 nets had a wire in the 427 keep-outs.
+
 The ECO also adds supply straps (step ``grid``, ``flow/lib/eco_grid.tcl``). On S4 the worst static drop
 (0.77% of VDD, 4.84 mV at ``clkbuf_macro_0``) sat in rows that end at a macro's halo or at the channel
 blockages: the core grid's nearest M5 pair there stands over the halo or several microns along the row,
@@ -292,12 +318,13 @@ Top floorplan
 The engines stand at R0 in the west row (``u_engine_4`` to ``u_engine_7`` north to south) and at R180 in
 the east row (``u_engine_3`` to ``u_engine_0`` north to south), found by the master name. The spine is
 40.008 um wide, so an R180 engine's M5 pins stay on tracks. The channel between engines is the smallest
-that keeps every engine's y on a multiple of 0.192 um (M4 and M6 together) with at least 10 um, 10.016
-um, so the engine pitch is 121.92 um (125.76 um in release 1.0). The stack is centred on the die centre,
-with a band of 27 um above and below for the LLR ports, the enumerator and the demapper (north) and the
-collector, the register port and the AXI, DCI and scan ports (south). The die is 320.312 um by 531.608 um
-(330.168 um by 546.968 um in release 1.0), with the die centre at the same phase of the M6 and M7 tracks
-as before. Channels between engines are hard placement blockages.
+that keeps every engine's y on a multiple of 0.192 um (M4 and M6 together) with at least 10 um, 10.08
+um, so the engine pitch is 123.264 um (125.76 um in release 1.0). The stack is centred on the die centre,
+with a band of about 27 um above and below for the LLR ports, the enumerator and the demapper (north) and
+the collector, the register port and the AXI, DCI and scan ports (south). The die is 327.224 um by
+536.984 um (175,714 um2; 330.168 um by 546.968 um in release 1.0), with the die centre at the same phase
+of the M6 and M7 tracks as before (each side grew by a multiple of 0.384 um). Channels between engines
+are hard placement blockages.
 
 The clock pin is on M7 at the centre of the north edge, snapped to the nearest M7 track (12 nm west of
 the centre, since no die width keeps both the M5 pins and the M7 centre on tracks).

@@ -106,18 +106,22 @@ engine's placement (run E10), for 52% at placement:
 With a core of 136.836 um by 109.62 um (die 139.032 um by 111.904 um), E10 ended at 55.5% of its core
 after the clock tree, hold repair and ECO (about 3,400 hold buffers), against 53.8% for release 1.0. The
 cells, taps and register files of E10's final database cover 8,325 um2, and the outline is sized again
-from that figure for 53.5%: a core of about 15,560 um2. At an aspect ratio of 1.25 this would be 413
-rows, but with 413 rows the clock pin at the midpoint of the east edge falls on the M6 track of a strap
-pair (FLW-0921 in E12's first floorplan), so the core takes 411 rows and is wider: 140.238 um (2,597
-sites) by 110.97 um (411 rows), 15,562 um2; release 1.0 had 141.804 um by 113.4 um. The die adds a ring
-of at least 1.08 um and is snapped so that both orientations of the engine stay on the top's tracks:
+from that figure for 53.5%: a core of about 15,560 um2. The clock pin sits at the midpoint of the east
+edge and ``rst_n`` three M6 tracks above it, and both must stay 32 nm clear of the M6 strap pairs, which
+start at the first track of the form 3 m + 1 at least 2 um above the core and repeat every 84 tracks. At
+an aspect ratio of 1.25 the core would have 413 rows, which puts the clock pin under a strap (FLW-0921 in
+E12's first floorplan), and 411 rows put ``rst_n`` under one. The core therefore takes 409 rows and is
+wider: 140.94 um (2,610 sites) by 110.43 um (409 rows), 15,564 um2; release 1.0 had 141.804 um by 113.4 um.
+The die adds a ring of at least 1.08 um and is snapped so that both orientations of the engine stay on
+the top's tracks:
 
 * the width is 0.024 + 0.048 k um, so the M5 pins of an engine at R180 fall on M5 tracks;
 * the height is 0.032 + 0.128 n um, so the midpoint of the east edge is an M6 track and the kept M6
   tracks line up at R0 and R180.
 
-This gives a die of 142.44 um by 113.184 um (16,122 um2; E10: 139.032 um by 111.904 um; release 1.0:
-143.976 um by 115.744 um). The clock pin is at y = 56.592 um, track 884, 0.096 um below the nearest strap.
+This gives a die of 143.112 um by 112.8 um (16,143 um2; E10: 139.032 um by 111.904 um; release 1.0:
+143.976 um by 115.744 um). The clock pin is at y = 56.4 um, track 881, and ``rst_n`` on track 884, 5 and
+2 tracks below the nearest strap's centre track 889.
 
 Macros
 ~~~~~~
@@ -319,10 +323,10 @@ The engines stand at R0 in the west row (``u_engine_4`` to ``u_engine_7`` north 
 the east row (``u_engine_3`` to ``u_engine_0`` north to south), found by the master name. The spine is
 40.008 um wide, so an R180 engine's M5 pins stay on tracks. The channel between engines is the smallest
 that keeps every engine's y on a multiple of 0.192 um (M4 and M6 together) with at least 10 um, 10.08
-um, so the engine pitch is 123.264 um (125.76 um in release 1.0). The stack is centred on the die centre,
+um, so the engine pitch is 122.88 um (125.76 um in release 1.0). The stack is centred on the die centre,
 with a band of about 27 um above and below for the LLR ports, the enumerator and the demapper (north) and
-the collector, the register port and the AXI, DCI and scan ports (south). The die is 327.224 um by
-536.984 um (175,714 um2; 330.168 um by 546.968 um in release 1.0), with the die centre at the same phase
+the collector, the register port and the AXI, DCI and scan ports (south). The die is 328.76 um by
+535.448 um (176,034 um2; 330.168 um by 546.968 um in release 1.0), with the die centre at the same phase
 of the M6 and M7 tracks as before (each side grew by a multiple of 0.384 um). Channels between engines
 are hard placement blockages.
 

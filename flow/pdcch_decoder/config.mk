@@ -38,8 +38,8 @@ export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/lib/synth_canonicalize.tcl
 
 # FLOORPLAN
 # Outline derived in the flow notes from the engine outline, the spine and the two bands
-export DIE_AREA  = 0 0 327.224 536.984
-export CORE_AREA = 1.080 1.080 326.144 535.904
+export DIE_AREA  = 0 0 328.760 535.448
+export CORE_AREA = 1.080 1.080 327.680 534.368
 export FOOTPRINT_TCL      = $(BLOCK_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/lib/post_floorplan.tcl
 export TAPCELL_TCL        = $(PROJECT_ROOT)/flow/lib/tapcell.tcl

@@ -39,8 +39,8 @@ export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/lib/synth_canonicalize.tcl
 
 # FLOORPLAN
 # Outline derived in the flow notes from the synthesized area
-export DIE_AREA  = 0 0 142.440 113.184
-export CORE_AREA = 1.080 1.080 141.318 112.050
+export DIE_AREA  = 0 0 143.112 112.800
+export CORE_AREA = 1.080 1.080 142.020 111.510
 export FOOTPRINT_TCL      = $(BLOCK_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/lib/post_floorplan.tcl
 export TAPCELL_TCL        = $(PROJECT_ROOT)/flow/lib/tapcell.tcl

@@ -28,8 +28,9 @@ Liberty corner of the top in an OpenROAD session of its own:
   abstract (LEF) with the outline, the signal and supply pins and the routing obstructions; timing
   models at SS, TT and FF (Liberty); the routed netlist without physical-only cells, with the engines as
   instances of ``polar_engine``, and the parasitics of the top's own nets (Verilog, SPEF); one resolved
-  SDC for each mode, in ps, with every port delay set against the reference register that sign-off
-  chose at SS;
+  SDC for each mode and corner (``pdcch_decoder_<mode>_<corner>.sdc``), in ps, with every port delay set
+  against the reference register that sign-off chose at that corner (from release 1.1; release 1.0's
+  hand-off has one SDC per mode, resolved at SS);
 * ``flat/``: the flat timing reports of both levels in both modes at SS and FF (worst setup and hold
   paths, clock arrivals at the taps and per level, and the slack at every engine-to-engine and
   spine-to-engine hop);
@@ -261,7 +262,7 @@ The 18 chains hold all 55,911 scan flops. Only the shift is constrained (mode ``
 Timing contract
 ---------------
 
-The block is timed in two modes, each from its own resolved SDC:
+The block is timed in two modes, each from its own resolved SDC at each corner:
 
 * ``func``: ``core_clk`` on ``clk``, the AXI clock generated at the gate with edges 1, 2 and 5 of
   ``core_clk``, and ``scan_mode`` at 0 by case analysis;
@@ -464,11 +465,13 @@ The flat check reads the midpoint of early and late arrival with the derates:
      - 275.6
      - 287.1
 
-The resolved SDCs of the hand-off name the SS registers at every corner. At TT and FF, where sign-off
-picked other registers, a port path in a session with these SDCs moves by the difference of the two
-registers' arrivals. The reproduction that ``make handoff`` runs on the views of T11 and E9 (run H1) reads at FF
-a setup of +196.0 ps and a hold of +9.6 ps in ``func`` and a hold of +2.4 ps in ``scan_shift``, against
-+194.5, +12.0 and +5.0 ps in S11.
+Release 1.0's resolved SDCs name the SS registers at every corner. At TT and FF, where sign-off picked
+other registers, a port path in a session with those SDCs moves by the difference of the two registers'
+arrivals: the reproduction that ``make handoff`` ran on the views of T11 and E9 (run H1) read at FF a
+setup of +196.0 ps and a hold of +9.6 ps in ``func`` and a hold of +2.4 ps in ``scan_shift``, against
++194.5, +12.0 and +5.0 ps in S11. From release 1.1 the hand-off writes one SDC per mode and corner, each
+resolved in a session at its own corner, and the reproduction reads the SDC of its corner; no hand-off
+has been built this way yet.
 
 Engine ports are the engine's own budget (``constraints/polar_engine.sdc``, ``input_share`` and
 ``output_share``, and the engine's sign-off configuration): 50% of the period in and out, 508.6 ps in

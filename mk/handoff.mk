@@ -36,9 +36,9 @@ handoff: $(TOP_FINAL_RESULTS)/6_final.odb $(TOP_FINAL_RESULTS)/6_final.gds $(ENG
 	$(TOP_HANDOFF) CORNERS=typical 'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $(CURDIR)/$(VIEWS_DIR)/polar_engine_TT.lib' \
 	  RUN_LOG_NAME_STEM=handoff_TT
 	python3 scripts/handoff/parasitics.py $(SIGNOFF_OUT)/pdcch_decoder $(HANDOFF_TOP)/pdcch_decoder
-	python3 scripts/handoff/constraints.py --mode func --mode scan_shift --handoff $(HANDOFF_TOP) \
-	  --work $(HANDOFF_SCRAP)/constraints --odb $(TOP_FINAL_RESULTS)/6_final.odb \
-	  --spef $(SIGNOFF_OUT)/pdcch_decoder/parasitics/SS.spef --engine-liberty $(HANDOFF_ENGINE)/polar_engine_SS.lib
+	python3 scripts/handoff/constraints.py --mode func --mode scan_shift --corner SS --corner TT --corner FF \
+	  --handoff $(HANDOFF_TOP) --work $(HANDOFF_SCRAP)/constraints --odb $(TOP_FINAL_RESULTS)/6_final.odb \
+	  --parasitics $(SIGNOFF_OUT)/pdcch_decoder/parasitics --engine-views $(HANDOFF_ENGINE)
 # A fresh sta session per mode and corner on the hand-off's own files, held to sign-off's figures
 	python3 scripts/handoff/reproduce.py --handoff $(HANDOFF_ROOT) --signoff $(SIGNOFF_OUT)/pdcch_decoder/report.json \
 	  --run $(HANDOFF_SIGNOFF_RUN) --work $(HANDOFF_SCRAP)/reproduction

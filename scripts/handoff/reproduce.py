@@ -42,7 +42,7 @@ def session(scenario):
                                                            os.path.join(engine_views, f"polar_engine_{corner}.lib"))),
         "REPRODUCE_NETLIST": view(corner, "pdcch_decoder", ".v"),
         "REPRODUCE_SPEF": view(corner, "pdcch_decoder", ".spef"),
-        "REPRODUCE_SDC": os.path.join(top_views, f"pdcch_decoder_{mode}.sdc"),
+        "REPRODUCE_SDC": os.path.join(top_views, f"pdcch_decoder_{mode}_{corner}.sdc"),
     }
     if not os.path.exists(inputs["REPRODUCE_SDC"]):
         fail(NAME, f"missing {inputs['REPRODUCE_SDC']}")

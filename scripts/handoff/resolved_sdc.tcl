@@ -1,6 +1,6 @@
 # LIBRARIES AND LAYOUT
-# The slow corner alone: each port budget's reference register is then the one that sign-off chose there,
-# and the same register serves the other corners
+# One corner a session: each port budget's reference register is then the one that sign-off chose at
+# that corner
 foreach library $::env(HANDOFF_LIBERTY) {
   read_liberty $library
 }

@@ -170,7 +170,9 @@ proc eco_grid_add {block reach_um} {
         set nearest ""
         foreach strap $straps {
           lassign $strap x0 y0 x1 y1
-          if {$y0 >= $ry1 || $y1 <= $ry0 || $x0 < $rx0 || $x1 > $rx1} {
+          # a strap counts where it crosses the row, also one that reaches past the row's end (the core
+          # grid's last pair on E12 stood 12 nm past the core, and a pair added beside it shorted to it)
+          if {$y0 >= $ry1 || $y1 <= $ry0 || $x1 <= $rx0 || $x0 >= $rx1} {
             continue
           }
           set distance [expr {$side eq "start" ? $x1 - $edge : $edge - $x0}]
@@ -252,6 +254,18 @@ proc eco_grid_add {block reach_um} {
         lassign $nearest gap sy0 sy1
         set y_low [expr {min($y_low, $sy0)}]
         set y_high [expr {max($y_high, $sy1)}]
+      }
+      # no new strap may come within the pair spacing of a strap of the other net
+      set other_net [$block findNet [expr {$net_name eq "VDD" ? "VSS" : "VDD"}]]
+      set gap [expr {$pair_step - $width}]
+      foreach other_swire [$other_net getSWires] {
+        foreach box [$other_swire getWires] {
+          if {![$box isVia] && [$box getTechLayer] eq $m5 && [$box xMin] < $x1 + $gap && [$box xMax] > $x0 - $gap && \
+              [$box yMin] < $y_high && [$box yMax] > $y_low} {
+            utl::error FLW 993 "ECO grid: the $net_name strap at x [expr {$x0 / double($dbu)}] would come within\
+              [expr {$gap / double($dbu)}] um of a [$other_net getName] strap at x [expr {[$box xMin] / double($dbu)}]"
+          }
+        }
       }
       set centre [expr {($x0 + $x1) / 2}]
       set swire [odb::dbSWire_create $net ROUTED]

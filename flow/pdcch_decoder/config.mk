@@ -43,6 +43,7 @@ export CORE_AREA = 1.080 1.080 327.680 534.368
 export FOOTPRINT_TCL      = $(BLOCK_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/lib/post_floorplan.tcl
 export TAPCELL_TCL        = $(PROJECT_ROOT)/flow/lib/tapcell.tcl
+export TAPCELL_ROW_MIN_WIDTH = 14
 export PDN_TCL            = $(BLOCK_DIR)/pdn.tcl
 export MIN_ROUTING_LAYER  = M2
 export MAX_ROUTING_LAYER  = M7

@@ -78,3 +78,63 @@ outline is derived again for 53.5% of that area (engine flow notes, outline). Tw
 E12 stopped with FLW-0921 (an M6 pin under a power strap): with 413 rows the clock pin lay under a strap
 pair, and with 411 rows ``rst_n``. The core has 409 rows by 2,610 sites, and the die is 143.112 um by
 112.8 um; the top's die follows at 328.76 um by 535.448 um.
+
+E12: the engine from RTL
+------------------------
+
+``make polar_engine-views build/polar_engine/results/asap7/polar_engine/final/6_final.gds`` in a clone
+at 2abd167 and then 4e278bb (build folder empty at the start, 8 threads, 20:54 to 22:54; the ECO and
+the stages after it again from 23:28 to 00:10 after the fix below).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - E10 (tenth pass)
+     - E12
+   * - synthesized cells, area
+     - 49,416, 7,348 um2
+     - 49,119, 7,332 um2 (sign-off counts 49,114)
+   * - flops, anonymous flops in the netlist
+     - 6,308, 6
+     - 6,302, 0
+   * - clock tree at SS (flow's estimate): flops, register files ahead of the flops' mean
+     - 309 to 338 ps
+     - 305.2 to 333.2 ps (mean 318.3), register files 20 to 52 ps ahead
+   * - hold buffers: tree stage, global routing, ECO
+     - 2,810, 467, 142
+     - 2,881, 128, 91
+   * - global routing: overflow, setup
+     - 0
+     - 0 (M2 45%, M3 40%), +17.8 ps
+   * - detailed routing
+     - 0 violations
+     - 0 violations (43.8 minutes)
+   * - ECO: pin keep-outs, nets in them, strap pairs, nets routed again
+     - (none), 5 pairs, 6,907
+     - 427, 290, 5 pairs, 5,096; 0 violations; setup +26.8 ps in the flow
+   * - utilization of the final database (``check_floorplan.py``)
+     - 55.5% of 15,000 um2
+     - 53.3% of 15,564 um2
+
+S18: the first sign-off of E12
+------------------------------
+
+``make polar_engine-signoff NUM_CORES=5`` on E12's first ECO (22:55 to 23:25): **SIGNOFF FAIL**, 25
+checks pass; ``rtl``, ``routing`` and ``lvs`` fail.
+
+* ``rtl``: every item proves (registers, outputs, clocks, resets, macro inputs); the check fails only
+  because the pending row of S17 no longer has anything under it, and asks for it to go. Two of 19,820
+  compare points (``u_engine_control.cur_pos[1]`` and ``[2]``) rest on 20,000 random cycles rather
+  than a proof, as the check's note says. The row was removed (4e278bb).
+* ``routing`` and ``lvs``: one short, VDD to VSS on M5 at 141.792, 56.160 um. The ECO's grid step had
+  added a strap pair for the rows ending at the core's east edge (x 142.02 um), because the core grid's
+  last pair there reaches 12 nm past the core and the step counted only straps that lie within the
+  row; the new pair overlapped that pair. The step now counts a strap that crosses the row's end, and
+  stops with FLW-993 before it puts a strap within the pair spacing of the other net's strap
+  (6f1f640). E12's ECO was run again on the same routed base: five pairs, none at the east edge, 240
+  nets near them, 0 violations after detailed routing, setup +26.8 ps in the flow.
+
+Other figures of S18 (on the shorted database): 22.03 mW at SS on the workload run, setup +17.0 ps at
+SS, hold +6.8 ps at FF, clock latency 271.3 ps and skew 29.1 ps (S17: 48.9 ps), static drop 0.20%,
+utilization 53.3%.

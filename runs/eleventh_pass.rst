@@ -138,3 +138,67 @@ checks pass; ``rtl``, ``routing`` and ``lvs`` fail.
 Other figures of S18 (on the shorted database): 22.03 mW at SS on the workload run, setup +17.0 ps at
 SS, hold +6.8 ps at FF, clock latency 271.3 ps and skew 29.1 ps (S17: 48.9 ps), static drop 0.20%,
 utilization 53.3%.
+
+S19: E12 signed off
+-------------------
+
+``make polar_engine-signoff NUM_CORES=5`` on E12 after the second ECO, in the clone at 4e278bb (00:13 to
+00:37): **SIGNOFF PASS polar_engine, 28 checks** (excerpt: ``runs/excerpts/engine_S19.txt``; record
+written to ``runs/signoff.csv``). ``rtl`` proves every register, output, clock, reset and macro input,
+with the note that 2 of 19,820 compare points rest on 20,000 random cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 (S16)
+     - E10 (S17)
+     - E12 (S19)
+   * - power at SS, workload run
+     - 48.39 mW
+     - 21.94 mW
+     - 22.03 mW (goal at most 26)
+   * - macro, clock, sequential, combinational (mW)
+     - 33.76, 6.42, 5.90, 2.32
+     - 12.00, 4.36, 3.61, 1.97
+     - 12.00, 4.40, 3.60, 2.03
+   * - setup at SS, hold at FF
+     - +26.4, +8.8 ps
+     - +18.5, +4.2 ps
+     - +15.3, +6.8 ps
+   * - clock latency, skew at SS
+     - 231.0, 24.4 ps
+     - 272.5, 48.9 ps
+     - 271.3, 29.2 ps
+   * - die, utilization
+     - 16,664 um2, 53.8%
+     - 15,558 um2, 55.5%
+     - 16,143 um2, 53.3%
+   * - static drop
+     - 0.30%
+     - 0.27%
+     - 0.20%
+   * - sign-off
+     - SIGNOFF PASS
+     - SIGNOFF FAIL (``rtl``)
+     - SIGNOFF PASS
+
+The engine's own skew of 29.2 ps is still above the 25 ps share that the plan gives it; the block's
+budget of 100 ps across both levels is what the specification sets. The macros' 12.0 mW include the
+estimates of the IR plan that the locked limits add to the macros (6.6 mW), as in S17.
+
+T13: the top on E12
+-------------------
+
+In the clone at 4e278bb, ORFS from synthesis to global routing (``5_1_grt.odb``, 8 threads, 00:13 to
+00:37), then detailed routing (``5_2_route.odb``, from 00:37). A first placement (at 6f1f640, with E12's
+first views) stopped with DPL-0033: the engine columns left row pieces of three sites at the core's east
+and west edges, whose two end caps overlapped; such pieces are now dropped (6f1f640). Its tree matched
+the run below within 2 ps.
+
+* Tree: H-tree taps 325.2 to 325.6 ps (spread 0.3 ps), engine flops 585.2 ps on the views' latency
+  (limit 595 ps), top flops 574.8 to 608.0 ps after 60 balance buffers; port registers within 11.7 ps of
+  the engines' mean. Hold buffers: 693 at the tree, 110 at global routing.
+* Global routing: no overflow (M3 21%, M5 10%); the router's pin access found a point at every pin of
+  every engine, so T12's DRT-0073 is gone. Setup +2.2 ps at SS on placement-based parasitics, on
+  release 1.0's thin path (``dci_ready`` to ``u_dci_collector.ended_count_plus_one[8]``).

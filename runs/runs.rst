@@ -470,7 +470,57 @@ clock tree. A dash means the stage did not produce the figure.
      - stopped: DRT-0073 at ``dispatch_desc_cinit[0]`` of two engines
      - \-
      - taps 323.8 to 324.2 ps, engine flops 587.2 ps on placement parasitics
+   * - E11
+     - polar_engine
+     - ECO with pin keep-outs on E10's routed base (trial, not signed off)
+     - a3f698c
+     - +18.5
+     - 0
+     - \-
+     - \-
+     - 0 after the ECO's routing
+     - 427 keep-outs, 290 nets in them, 7,192 nets routed again; the top's pin access passes on its abstract
+   * - E12
+     - polar_engine
+     - RTL to GDS, register arrays kept word by word, die 143.112 x 112.8 um; ECO again after S18
+     - 2abd167, 6f1f640
+     - +26.8 (flow)
+     - 0
+     - 2,881 + 128 + 91 buffers
+     - 0 (M2 45%, M3 40%)
+     - 0 after detailed routing and after the ECO
+     - 49,119 cells synthesized, 7,332 um2; flops 305 to 333 ps at the tree; 53.3% utilization
+   * - S18
+     - polar_engine
+     - ``make polar_engine-signoff NUM_CORES=5`` on E12's first ECO
+     - 2abd167
+     - +17.0
+     - 0
+     - +6.8 (FF)
+     - \-
+     - 1 short (VDD to VSS, M5)
+     - SIGNOFF FAIL: ``rtl`` (pending row no longer needed), ``routing`` and ``lvs`` (one short from the ECO's grid step)
+   * - S19
+     - polar_engine
+     - ``make polar_engine-signoff NUM_CORES=5`` on E12
+     - 4e278bb
+     - +15.3
+     - 0
+     - +6.8 (FF)
+     - \-
+     - 0 beyond stock rules (36 windows)
+     - **SIGNOFF PASS, 28 checks**; 22.03 mW; latency 271.3 ps, skew 29.2 ps; drop 0.20%; 53.3%
+   * - T13
+     - pdcch_decoder
+     - synthesis to detailed routing on E12's views, die 328.76 x 535.448 um
+     - 4e278bb
+     - +2.2 at global routing
+     - 0
+     - 693 + 110 buffers
+     - 0 (M3 21%)
+     - see the run record
+     - taps 325.2 to 325.6 ps, engine flops 585.2 ps on placement parasitics; pin access passes
 
 Records: ``engine_first_synthesis.rst`` (E1 to E5), ``top_first_placement.rst`` (T1, T2), ``mutants_first.rst`` (M1),
 ``mutants_second.rst`` (M2), ``engine_first_route.rst`` (E6, S1), ``top_first_route.rst`` (T3, T4),
-``second_pass.rst`` (E8, S4, T5), ``third_pass.rst`` (E9, S5, S6, T5 trials, T6), ``fourth_pass.rst`` (T7, S7, T8), ``fifth_pass.rst`` (S8, T9, T10), ``sixth_pass.rst`` (T11, S9, T11 final), ``seventh_pass.rst`` (S10, S11, flat timing), ``eighth_pass.rst`` (S12, drc draws), ``ninth_pass.rst`` (S13, S14, H1, S15, H2, margins, drc draws), ``tenth_pass.rst`` (S16, E10, S17, T12: clock gating).
+``second_pass.rst`` (E8, S4, T5), ``third_pass.rst`` (E9, S5, S6, T5 trials, T6), ``fourth_pass.rst`` (T7, S7, T8), ``fifth_pass.rst`` (S8, T9, T10), ``sixth_pass.rst`` (T11, S9, T11 final), ``seventh_pass.rst`` (S10, S11, flat timing), ``eighth_pass.rst`` (S12, drc draws), ``ninth_pass.rst`` (S13, S14, H1, S15, H2, margins, drc draws), ``tenth_pass.rst`` (S16, E10, S17, T12: clock gating), ``eleventh_pass.rst`` (pin access, register names, outline; E11, E12, S18, S19, T13).

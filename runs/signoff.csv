@@ -16,15 +16,15 @@ pdcch_decoder,timed_endpoints,27808
 pdcch_decoder,wire_length_um,387991
 polar_engine,bench_decode_cycles,1624
 polar_engine,bench_slot_cycles,14491
-polar_engine,cell_area_um2,7059.65
-polar_engine,core_area_um2,15000
-polar_engine,die_area_um2,15558.2
+polar_engine,cell_area_um2,7026.95
+polar_engine,core_area_um2,15564
+polar_engine,die_area_um2,16143
 polar_engine,excepted_endpoints,0
 polar_engine,exceptions,2
-polar_engine,hold_slack_ns,0.00424
+polar_engine,hold_slack_ns,0.006819
 polar_engine,period_ns,1.01725
-polar_engine,power_mw,21.938
-polar_engine,setup_slack_ns,0.018498
-polar_engine,synth_cells,49411
-polar_engine,timed_endpoints,32798
-polar_engine,wire_length_um,295266
+polar_engine,power_mw,22.0322
+polar_engine,setup_slack_ns,0.015275
+polar_engine,synth_cells,49114
+polar_engine,timed_endpoints,32768
+polar_engine,wire_length_um,294905

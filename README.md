@@ -11,18 +11,21 @@ placed eight times, with one 128x64 channel buffer and four 64x64 path memories 
 ![Routed top (T11 variant final, signed off in S11): the H-tree in red, the register trees in orange and the top's own cells in grey, over the eight engine outlines](runs/pdcch_decoder_route.png)
 
 Release 1.1 is in progress: the engine gates its register files' clocks and ten register groups
-(`doc/plan.rst`, clock gating in the engine), and the gated engine, rebuilt on a smaller outline, is
-rebuilt (E10) and through sign-off (S17) at 21.9 mW against 48.4 mW in release 1.0, with one check open
-(`rtl`). The top is being rebuilt on it; until its sign-off, the top's figures, the hand-off and the
+(`doc/plan.rst`, clock gating in the engine). The gated engine, rebuilt from RTL on an outline derived
+again for 53% (E12), is signed off: SIGNOFF PASS, 28 checks, 22.0 mW against 48.4 mW in release 1.0
+(S19). The top is being rebuilt on it (T13); until its sign-off, the top's figures, the hand-off and the
 integration notes are those of release 1.0. See Release 1.1 below.
 
-Release 1.0 (tag `v1.0`): both levels rebuilt from RTL in a clean clone with an empty build folder
+Release 1.0 (commit 7bbb5a3): both levels rebuilt from RTL in a clean clone with an empty build folder
 and signed off with sign-off's release bars (run S15): SIGNOFF PASS for the engine (29 checks) and the
 top (30 checks), with lock, goals and record compared, and every project layout check passing. The
 rebuilt layouts and netlists equal the signed-off ones (S8, S11), and the hand-off was built from
 S15's outputs (H2). See Release 1.0 below.
 
 ## Targets and results
+
+The table holds the figures of release 1.0, which is signed off at both levels; the engine of release
+1.1 (E12, S19) is in the Release 1.1 section, and the top of release 1.1 is not yet signed off.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -54,7 +57,7 @@ S15's outputs (H2). See Release 1.0 below.
 | coverage, lines and branches | 90% | top 99.6% and 99.2%; engine 99.8% and 99.2% | S14, S13 at 1b4bc1c |
 
 Runs are listed in [runs/runs.rst](runs/runs.rst), each with its record. Pictures of the routed engine
-and its placement are in runs/.
+(E12, release 1.1) and its placement are in runs/.
 
 ## Status
 
@@ -82,25 +85,29 @@ Open, each with its reason:
   would raise it is in runs/ninth_pass.rst; each fix needs the top rebuilt.
 - Release 1.0's engine ECO (E9, signed off in S6 and S8) holds 31 HB4xp67 hold buffers and needed a
   hand-kept clear list against DRT-1231. The ECO of release 1.1 finds its nets by query and keeps the
-  barred cells out (E10, S17, no HB4xp67); the top's sign-off on that engine is still to come.
-- Sign-off's `rtl` check fails on the gated engine (S17): the next states of 2,732 of 5,753 registers are
-  reported as differing from the RTL, while its outputs, clocks, resets and register-file inputs are
-  proved; `equiv` against the synthesized netlist and `gatesim` pass, and `make check-gate_equivalence` proves the RTL
-  equal to release 1.0. The cause is not found; the row stands in `signoff/pending`.
-- The gated engine's utilization is 55.5% (specification 53%) after about 3,400 hold buffers, its own
-  clock skew 48.9 ps against its 25 ps share of the budget, and its hold at FF +4.2 ps (S17). The outline
-  was derived from the placed area, before hold repair.
-- The top's rebuild on the gated engine (T12) stopped at global routing with DRT-0073 at the
-  `dispatch_desc_cinit[0]` pins of two engines, whose abstract holes hold a neighbouring pin's M5 wire.
-- Release 1.1 is not complete: the top has not been rebuilt to GDS on the gated engine, so the block's
-  power target (at most 220 mW, 395.5 mW in release 1.0), the top's outline, timing and layout checks,
-  the hand-off and the integration notes for release 1.1 are open. The engine's figures are in the
-  Release 1.1 section.
+  barred cells out (E12, S19, no HB4xp67); the top's sign-off on that engine is still to come.
+- The gated engine's own clock skew is 29.2 ps against the 25 ps share that the plan gives it (S19;
+  the specification's budget is 100 ps across both levels), and its hold at FF is +6.8 ps.
+- T13's setup at global routing is +2.2 ps at SS on release 1.0's thin path (`dci_ready` into the DCI
+  collector's counter); release 1.0 signed off at +8.3 ps. If the routed top keeps less than 1.0 did,
+  the fix that the S11 paths justify (runs/ninth_pass.rst) is to be taken in.
+- Release 1.1 is not complete: the top is routed in detail on the signed-off engine (T13) but not yet
+  through its ECO and sign-off, so the block's power target (at most 220 mW, 395.5 mW in release 1.0),
+  the top's outline, timing and layout checks, the hand-off (now with one resolved SDC per mode and
+  corner, not yet built) and the integration notes for release 1.1 are open. The engine's figures are
+  in the Release 1.1 section.
+- Sign-off's drc sample on the E12 engine: S19's own draw (36 windows) and the draws with `--seed 1`
+  and `2` are the only ones on the release-1.1 engine; the windows they did not cover are unchecked.
 - In release 1.1 the engine's setup ECO repairs by sizing and pin swaps alone, because rebuffering
   stopped with RSZ-0074 on a scan-enable net whose global route reached 1 of its 83 pins (E10). The
   cause of the missing route was not found.
-- The hand-off SDC counts port delays from sign-off's SS reference registers at every corner, so at FF
-  it reads port hold up to 2.6 ps lower than sign-off (H1).
+- The synthesis of release 1.1 merged the words of several register arrays (E10) while release 1.0's,
+  from the same RTL of those modules, had not; what moved it is not known. Both levels now map register
+  arrays word by word before synthesis can merge them, which keeps the RTL's register names for
+  sign-off's `rtl` check (S19).
+- Release 1.0's hand-off SDC counts port delays from sign-off's SS reference registers at every corner,
+  so at FF it reads port hold up to 2.6 ps lower than sign-off (H1); from release 1.1 the hand-off
+  resolves one SDC per mode and corner, which no hand-off has used yet.
 - Until 3da7efc the flat timing check read the stock Liberty files, with which 2,260 flops behind clock
   gates had no clock in scan shift and were not timed; earlier flat figures in the run records (T7, T11
   before S11) carry that gap.
@@ -117,32 +124,41 @@ Open, each with its reason:
 ## Release 1.1 (in progress)
 
 The change, its measurements and its review are in the plan's section on clock gating and in the design
-review (DR-22 to DR-27); the runs are in runs/tenth_pass.rst.
+review (DR-22 to DR-27); the runs are in runs/tenth_pass.rst and runs/eleventh_pass.rst.
 
-| figure | release 1.0 (S16, a rebuild at fb80757) | release 1.1 engine (S17) |
-|---|---|---|
-| engine power at SS, workload run | 48.4 mW | 21.9 mW (goal at most 26 mW) |
-| engine outline | 143.976 x 115.744 um (16,664 um2) | 139.032 x 111.904 um (15,558 um2) |
-| synthesized cells | 55,364 | 49,416 |
-| clock gates | 0 | 68 (10 on register-file clocks) |
-| setup, hold | +26.4 ps, +8.8 ps | +18.5 ps, +4.2 ps (FF) |
-| utilization | 53.8% | 55.5% (specification 53%) |
-| clock latency, skew at SS (engine flops) | 231.0 ps, 24.4 ps | 272.5 ps, 48.9 ps |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL on `rtl` alone (pending) |
+| figure | release 1.0 (S16, a rebuild at fb80757) | E10 (S17) | E12 (S19, signed off) |
+|---|---|---|---|
+| engine power at SS, workload run | 48.39 mW | 21.94 mW | 22.03 mW (goal at most 26 mW) |
+| by group: macro, clock, sequential, combinational | 33.76, 6.42, 5.90, 2.32 mW | 12.00, 4.36, 3.61, 1.97 mW | 12.00, 4.40, 3.60, 2.03 mW |
+| per register file (instance power; the macro group adds the IR plan's 6.6 mW) | 27.16 mW for five, 5.29 mW of each in its clock pins | 0.43 mW channel buffer, 1.24 mW each path memory | 0.43 mW channel buffer, 1.24 to 1.25 mW each path memory |
+| engine outline | 143.976 x 115.744 um (16,664 um2) | 139.032 x 111.904 um (15,558 um2) | 143.112 x 112.8 um (16,143 um2) |
+| synthesized cells | 55,364 | 49,416 | 49,114 |
+| clock gates | 0 | 68 (10 on register-file clocks) | 68 |
+| setup at SS, hold at FF | +26.4 ps, +8.8 ps | +18.5 ps, +4.2 ps | +15.3 ps, +6.8 ps |
+| utilization | 53.8% | 55.5% | 53.3% (specification 53%) |
+| clock latency, skew at SS (engine flops) | 231.0 ps, 24.4 ps | 272.5 ps, 48.9 ps | 271.3 ps, 29.2 ps |
+| static drop | 0.30% | 0.27% | 0.20% |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL on `rtl` | SIGNOFF PASS, 28 checks |
+
+E12 is the engine that the top of release 1.1 is built on. Against E10 it keeps the RTL's register names
+in synthesis, sits on an outline derived again from E10's final area, and keeps the tracks over its pins
+free for the top (ECO pin keep-outs), which removed T12's DRT-0073.
 
 What has run for release 1.1: the locked bench at both levels (all twelve runs pass, cycles unchanged),
 `make check-gate_equivalence` (every register, output and register-file input proved equal to release
-1.0 with the gates taken as enables), the four-state check, coverage and mutants at both levels, the
-engine to GDS (E10) and its sign-off (S17). What has not: the top's rebuild and sign-off, the layout
-checks across both levels, the hand-off and the release run.
+1.0 with the gates taken as enables), the four-state check, coverage and mutants at both levels (with
+S19: 99.79% of lines, 99.17% of branches, mutants 26 of 30 and 18 of 20), the engine to GDS (E12) and
+its sign-off (S19), and the top to detailed routing on it (T13). What has not: the top's ECO and
+sign-off, the block's power, the layout checks across both levels, the hand-off and the release run.
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0` (7bbb5a3). The release run built commit 1b4bc1c; the commits from there
-to `v1.0` change documents, run records, the hand-off scripts, the layout-picture rule, one report
+Release 1.0 is commit 7bbb5a3; the README names each release by its commit, since tags are not kept
+with the project's history. The release run built commit 1b4bc1c; the commits from there
+to 7bbb5a3 change documents, run records, the hand-off scripts, the layout-picture rule, one report
 target, and the reports that the flat timing and clock insertion checks write for the hand-off (their
 verdicts unchanged), and no RTL, constraint, flow configuration or sign-off configuration (`git diff
---stat 1b4bc1c v1.0`).
+--stat 1b4bc1c 7bbb5a3`).
 
 The runs that sign it (records in runs/ninth_pass.rst, excerpt in runs/excerpts/release_S15.txt):
 

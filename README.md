@@ -96,6 +96,10 @@ Open, each with its reason:
   the top's outline, timing and layout checks, the hand-off (now with one resolved SDC per mode and
   corner, not yet built) and the integration notes for release 1.1 are open. The engine's figures are
   in the Release 1.1 section.
+- The engine's placement check (`make polar_engine-check`, run in CI) reads 50.0% utilization on E12's
+  outline (50.014% on E12's placement), at the lower edge of its 53 +- 3 window: the outline is sized for
+  53.5% after hold repair, and the final database reads 53.3% (S19). A placement that comes out 2 um2
+  smaller fails it.
 - Sign-off's drc sample on the E12 engine: S19's own draw (36 windows) and the draws with `--seed 1`
   and `2` are the only ones on the release-1.1 engine; the windows they did not cover are unchecked.
 - In release 1.1 the engine's setup ECO repairs by sizing and pin swaps alone, because rebuffering

@@ -202,3 +202,22 @@ the run below within 2 ps.
 * Global routing: no overflow (M3 21%, M5 10%); the router's pin access found a point at every pin of
   every engine, so T12's DRT-0073 is gone. Setup +2.2 ps at SS on placement-based parasitics, on
   release 1.0's thin path (``dci_ready`` to ``u_dci_collector.ended_count_plus_one[8]``).
+
+DRC draws on E12
+----------------
+
+``signoff run signoff/polar_engine.toml --only drc --seed N -j 3`` on E12's GDS, two at a time beside
+the top's routing (7 to 8 minutes each). Each draw runs the deck on 36 of the engine's 180 windows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draws
+     - result
+     - markers in the rules that stock blocks break (not judged)
+   * - S19's own draw, seeds 1 to 10
+     - PASS in every draw, no marker beyond the stock rules
+     - 11,562 to 12,431 in 14 to 16 rules (seeds 1 to 10)
+
+Together the eleven draws cover 139 of the 180 windows (``scripts/drc_window_cover.py``); the other 41
+have not been checked on the release-1.1 engine.

@@ -100,8 +100,9 @@ Open, each with its reason:
   outline (50.014% on E12's placement), at the lower edge of its 53 +- 3 window: the outline is sized for
   53.5% after hold repair, and the final database reads 53.3% (S19). A placement that comes out 2 um2
   smaller fails it.
-- Sign-off's drc sample on the E12 engine: S19's own draw (36 windows) and the draws with `--seed 1`
-  and `2` are the only ones on the release-1.1 engine; the windows they did not cover are unchecked.
+- Sign-off's drc sample on the E12 engine: S19's own draw and the draws with `--seed 1` to `10` all pass
+  with no marker beyond the stock rules and cover 139 of the engine's 180 windows; the other 41 have not
+  been checked on the release-1.1 engine, and no top draw has been made on release 1.1.
 - In release 1.1 the engine's setup ECO repairs by sizing and pin swaps alone, because rebuffering
   stopped with RSZ-0074 on a scan-enable net whose global route reached 1 of its 83 pins (E10). The
   cause of the missing route was not found.

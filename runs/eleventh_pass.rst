@@ -191,7 +191,7 @@ T13: the top on E12
 -------------------
 
 In the clone at 4e278bb, ORFS from synthesis to global routing (``5_1_grt.odb``, 8 threads, 00:13 to
-00:37), then detailed routing (``5_2_route.odb``, from 00:37). A first placement (at 6f1f640, with E12's
+00:37), then detailed routing (``5_2_route.odb``, 00:37 to 02:08). A first placement (at 6f1f640, with E12's
 first views) stopped with DPL-0033: the engine columns left row pieces of three sites at the core's east
 and west edges, whose two end caps overlapped; such pieces are now dropped (6f1f640). Its tree matched
 the run below within 2 ps.
@@ -221,3 +221,7 @@ the top's routing (7 to 8 minutes each). Each draw runs the deck on 36 of the en
 
 Together the eleven draws cover 139 of the 180 windows (``scripts/drc_window_cover.py``); the other 41
 have not been checked on the release-1.1 engine.
+* Detailed routing: 12,706, 2,180, 1,482, 77, 44, 31 and 31 violations in iterations 0 to 6 (about 25 GB),
+  the course of T10's eight iterations (ending at 31). It was stopped at 02:08, after iteration 6, to end
+  the working session with no run going, and has no result; the next run starts it again from
+  ``5_1_grt.odb``.

@@ -512,7 +512,7 @@ clock tree. A dash means the stage did not produce the figure.
      - **SIGNOFF PASS, 28 checks**; 22.03 mW; latency 271.3 ps, skew 29.2 ps; drop 0.20%; 53.3%
    * - T13
      - pdcch_decoder
-     - synthesis to detailed routing on E12's views, die 328.76 x 535.448 um
+     - synthesis to global routing on E12's views, die 328.76 x 535.448 um; detailed routing stopped after iteration 6 (31 violations)
      - 4e278bb
      - +2.2 at global routing
      - 0

@@ -13,7 +13,7 @@ placed eight times, with one 128x64 channel buffer and four 64x64 path memories 
 Release 1.1 is in progress: the engine gates its register files' clocks and ten register groups
 (`doc/plan.rst`, clock gating in the engine). The gated engine, rebuilt from RTL on an outline derived
 again for 53% (E12), is signed off: SIGNOFF PASS, 28 checks, 22.0 mW against 48.4 mW in release 1.0
-(S19). The top is being rebuilt on it (T13); until its sign-off, the top's figures, the hand-off and the
+(S19). The top is being rebuilt on it (T13, through global routing); until its sign-off, the top's figures, the hand-off and the
 integration notes are those of release 1.0. See Release 1.1 below.
 
 Release 1.0 (commit 7bbb5a3): both levels rebuilt from RTL in a clean clone with an empty build folder
@@ -91,8 +91,9 @@ Open, each with its reason:
 - T13's setup at global routing is +2.2 ps at SS on release 1.0's thin path (`dci_ready` into the DCI
   collector's counter); release 1.0 signed off at +8.3 ps. If the routed top keeps less than 1.0 did,
   the fix that the S11 paths justify (runs/ninth_pass.rst) is to be taken in.
-- Release 1.1 is not complete: the top is routed in detail on the signed-off engine (T13) but not yet
-  through its ECO and sign-off, so the block's power target (at most 220 mW, 395.5 mW in release 1.0),
+- Release 1.1 is not complete: the top is through global routing on the signed-off engine (T13); its
+  detailed routing was stopped after iteration 6 (31 violations) to end the session, so it is not yet
+  routed, through its ECO or signed off, and the block's power target (at most 220 mW, 395.5 mW in release 1.0),
   the top's outline, timing and layout checks, the hand-off (now with one resolved SDC per mode and
   corner, not yet built) and the integration notes for release 1.1 are open. The engine's figures are
   in the Release 1.1 section.
@@ -153,8 +154,8 @@ What has run for release 1.1: the locked bench at both levels (all twelve runs p
 `make check-gate_equivalence` (every register, output and register-file input proved equal to release
 1.0 with the gates taken as enables), the four-state check, coverage and mutants at both levels (with
 S19: 99.79% of lines, 99.17% of branches, mutants 26 of 30 and 18 of 20), the engine to GDS (E12) and
-its sign-off (S19), and the top to detailed routing on it (T13). What has not: the top's ECO and
-sign-off, the block's power, the layout checks across both levels, the hand-off and the release run.
+its sign-off (S19), and the top to global routing on it (T13). What has not: the top's detailed
+routing, ECO and sign-off, the block's power, the layout checks across both levels, the hand-off and the release run.
 
 ## Release 1.0
 

@@ -32,41 +32,33 @@ module axi_lite_slave (
   input  wire [31:0] access_rdata
 );
 
-  localparam IDLE       = 3'd0;
-  localparam READ       = 3'd1;
-  localparam WRITE      = 3'd2;
-  localparam READ_RESP  = 3'd3;
-  localparam WRITE_RESP = 3'd4;
+  localparam IDLE     = 2'd0;
+  localparam READ     = 2'd1;
+  localparam WRITE    = 2'd2;
+  localparam RESPONSE = 2'd3;
 
   localparam OKAY   = 2'b00;
   localparam SLVERR = 2'b10;
 
-  reg  [2:0]  state;
-  reg  [2:0]  state_next;
+  reg  [1:0]  state;
+  reg  [1:0]  state_next;
   reg         core_reset_seen;
   reg         write_address_held;
   reg         write_data_held;
   reg  [15:2] write_address;
-
-  // CORE RESET SEQUENCE
-  // The port stops accepting at the edge that sees the core reset, and the register file follows one
-  // AXI period later, so a transfer accepted at that edge still acts on registers that are not in reset.
-  always @(posedge clk) begin
-    core_reset_seen <= ~core_rst_n;
-    registers_rst_n <= ~core_reset_seen;
-  end
-
-  wire blocked      = core_reset_seen | ~registers_rst_n;
-  wire blocked_next = ~core_rst_n | core_reset_seen;
+  wire        write_address_held_next;
+  wire        write_data_held_next;
 
   // HANDSHAKES
   wire read_accept          = axi_arvalid & axi_arready;
   wire write_address_accept = axi_awvalid & axi_awready;
   wire write_data_accept    = axi_wvalid & axi_wready;
+  wire read_response_taken  = ~axi_rvalid | axi_rready;
+  wire write_response_taken = ~axi_bvalid | axi_bready;
 
-  wire write_address_ready = write_address_held | write_address_accept;
-  wire write_data_ready    = write_data_held | write_data_accept;
-  wire write_start         = (state == IDLE) & ~read_accept & write_address_ready & write_data_ready & ~blocked;
+  // A write whose address and data are both in is served at once, or right after the access of a read
+  // accepted at the same edge, so no later transfer and no register reset can overtake it
+  wire write_complete = (write_address_held | write_address_accept) & (write_data_held | write_data_accept);
 
   // STATE
   always @(*) begin
@@ -75,28 +67,20 @@ module axi_lite_slave (
       IDLE: begin
         if (read_accept) begin
           state_next = READ;
-        end else if (write_start) begin
+        end else if (write_complete) begin
           state_next = WRITE;
         end
       end
       READ: begin
-        state_next = READ_RESP;
+        state_next = write_complete ? WRITE : RESPONSE;
       end
       WRITE: begin
-        state_next = WRITE_RESP;
+        state_next = RESPONSE;
       end
-      READ_RESP: begin
-        if (axi_rready) begin
+      RESPONSE: begin
+        if (read_response_taken & write_response_taken) begin
           state_next = IDLE;
         end
-      end
-      WRITE_RESP: begin
-        if (axi_bready) begin
-          state_next = IDLE;
-        end
-      end
-      default: begin
-        state_next = IDLE;
       end
     endcase
   end
@@ -109,6 +93,22 @@ module axi_lite_slave (
     end
   end
 
+  wire write_serve = (state_next == WRITE);
+  wire access_next = (state_next == READ) | write_serve;
+
+  assign write_address_held_next = (write_address_held | write_address_accept) & ~write_serve;
+  assign write_data_held_next    = (write_data_held | write_data_accept) & ~write_serve;
+
+  // CORE RESET SEQUENCE
+  // The port stops accepting at the edge that sees the core reset. The register file follows one AXI
+  // period later, or once the accesses already accepted are done, so they act on registers out of reset.
+  always @(posedge clk) begin
+    core_reset_seen <= ~core_rst_n;
+    registers_rst_n <= ~core_reset_seen | access_next;
+  end
+
+  wire blocked_next = ~core_rst_n | core_reset_seen;
+
   // READYS
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -117,8 +117,8 @@ module axi_lite_slave (
       axi_wready <= 1'b0;
     end else begin
       axi_arready <= (state_next == IDLE) & ~blocked_next;
-      axi_awready <= (state_next == IDLE) & ~blocked_next & ~(write_address_ready & ~write_start);
-      axi_wready <= (state_next == IDLE) & ~blocked_next & ~(write_data_ready & ~write_start);
+      axi_awready <= (state_next == IDLE) & ~blocked_next & ~write_address_held_next;
+      axi_wready <= (state_next == IDLE) & ~blocked_next & ~write_data_held_next;
     end
   end
 
@@ -128,8 +128,8 @@ module axi_lite_slave (
       write_address_held <= 1'b0;
       write_data_held <= 1'b0;
     end else begin
-      write_address_held <= write_address_ready & ~write_start;
-      write_data_held <= write_data_ready & ~write_start;
+      write_address_held <= write_address_held_next;
+      write_data_held <= write_data_held_next;
     end
   end
 
@@ -147,7 +147,7 @@ module axi_lite_slave (
   always @(posedge clk) begin
     if (read_accept) begin
       access_addr <= axi_araddr[15:2];
-    end else if (write_start) begin
+    end else if (write_serve) begin
       access_addr <= write_address_accept ? axi_awaddr[15:2] : write_address;
     end
   end
@@ -161,8 +161,8 @@ module axi_lite_slave (
       axi_rvalid <= 1'b0;
       axi_bvalid <= 1'b0;
     end else begin
-      axi_rvalid <= (state_next == READ_RESP);
-      axi_bvalid <= (state_next == WRITE_RESP);
+      axi_rvalid <= (state == READ) | (axi_rvalid & ~axi_rready);
+      axi_bvalid <= (state == WRITE) | (axi_bvalid & ~axi_bready);
     end
   end
 

@@ -25,7 +25,6 @@ module llr_return_queue (
   reg [21:0] descriptors [0:7];
   reg [2:0]  descriptor_write;
   reg [2:0]  descriptor_read;
-  reg [3:0]  descriptor_count;
 
   // BEAT QUEUE
   reg [95:0] beats [0:7];
@@ -36,8 +35,15 @@ module llr_return_queue (
   reg        previous_valid;
   reg [2:0]  previous_engine;
 
+  // REQUESTS AT THE UPSTREAM
+  // The upstream samples a request two edges after its push, and its return reaches this queue through
+  // the input register, so a request is awaited from the third edge after its push. A return that comes
+  // earlier answers nothing and is dropped.
+  reg [2:0]  push_delay;
+  reg [3:0]  awaited;
+
   wire [21:0] head         = descriptors[descriptor_read];
-  wire        outstanding  = (descriptor_count != beat_count);
+  wire        outstanding  = (awaited != 4'd0);
   wire        queue_empty  = (beat_count == 4'd0);
   wire        accept       = llr_rsp_valid & outstanding & rst_n;
 
@@ -63,18 +69,21 @@ module llr_return_queue (
     if (!rst_n) begin
       descriptor_write <= 3'd0;
       descriptor_read  <= 3'd0;
-      descriptor_count <= 4'd0;
       beat_write       <= 3'd0;
       beat_read        <= 3'd0;
       beat_count       <= 4'd0;
       previous_valid   <= 1'b0;
       previous_engine  <= 3'd0;
+      push_delay       <= 3'd0;
+      awaited          <= 4'd0;
     end else begin
+      push_delay <= {push_delay[1:0], descriptor_push};
+      awaited    <= awaited + {3'd0, push_delay[2]} - {3'd0, accept};
+
       if (descriptor_push)
         descriptor_write <= descriptor_write + 3'd1;
       if (beat_leaves)
         descriptor_read <= descriptor_read + 3'd1;
-      descriptor_count <= descriptor_count + {3'd0, descriptor_push} - {3'd0, beat_leaves};
 
       if (enqueue)
         beat_write <= beat_write + 3'd1;

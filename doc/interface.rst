@@ -139,7 +139,8 @@ Top ports
 ``scan_en`` and ``scan_mode`` must be low in functional operation. ``scan_en`` takes effect only while
 ``scan_mode`` is high, and every ``scan_out`` bit is held low while ``scan_mode`` is low, so a toggling
 ``scan_en`` or chain has no effect at the ports in functional operation. The chains are stitched after
-synthesis, so in the RTL the chain ends are tied low. In scan shift both inputs are high and each chain
+synthesis, so in the RTL the engines' chain ends are tied low and the top's two chains pass
+``scan_in[17:16]`` to ``scan_out[17:16]``. In scan shift both inputs are high and each chain
 shifts one bit a ``clk`` cycle, without a pipeline stage on ``scan_en`` or ``scan_out``.
 
 Clocks and the AXI phase
@@ -148,7 +149,8 @@ Clocks and the AXI phase
 The register port runs on the AXI clock, which is ``clk`` divided by two inside the block by one clock
 gate whose enable is ``axi_aclken``. The system asserts ``axi_aclken`` in the core cycle that ends on a
 rising edge of its own AXI clock, so the block's AXI clock has the system's phase. The gate passes at
-most one pulse in two core cycles: an ``axi_aclken`` that stays high still gives half the core rate.
+most one pulse in two core cycles: the gate passes an edge when ``axi_aclken`` is high and it did not
+pass the previous edge.
 All ``axi_*`` inputs are sampled, and all ``axi_*`` outputs change, only at the core edges at which the
 gate passes a pulse (enabled edges). An input therefore has two core cycles to arrive.
 
@@ -246,7 +248,8 @@ Resets
      - 48 core cycles
      - clears the enumerator, the CCE demapper (8 credits, empty descriptor queue), the LLR return
        queue, the dispatcher, all engines, the result chain and the DCI collector, and the
-       configuration registers. A slot in progress is abandoned: no slot-done beat is sent for it.
+       configuration registers and every other register of the register map, to its reset value. A
+       slot in progress is abandoned: no slot-done beat is sent for it.
    * - ``axi_aresetn`` alone
      - 8 AXI cycles (16 core cycles with ``axi_aclken`` toggling)
      - clears the AXI4-Lite slave state machine and its holding registers. A transfer in flight is
@@ -268,13 +271,16 @@ No port accepts a transfer while the logic behind it is in reset:
   without a credit.
 * The register port samples the synchronized core reset at an enabled AXI edge. A write or read whose
   address and data it accepted at that edge or earlier is completed with its response. From that edge
-  the readys stay low, and the configuration registers are reset one AXI period later, so an accepted
+  the readys stay low. The configuration registers are reset one AXI period after that edge, or one
+  AXI period after the edge that serves the last of those transfers if that is later, so an accepted
   write is never lost and never answered OKAY without taking effect.
 * During AXI reset the register port accepts nothing and drives ``axi_bvalid`` and ``axi_rvalid`` low.
 
 After the core reset ends, the first beat on the DCI output is the reset marker (see DCI output), and
-the first LLR request can follow in the fourth cycle after the synchronized reset ends. An access in the
-first enabled AXI cycle after either reset ends is accepted normally.
+the first LLR request can follow in the fourth cycle after the synchronized reset ends. An access
+presented in the first enabled AXI cycle after either reset ends waits with its valid high until the
+readys rise, within 6 core cycles of the release while ``axi_aclken`` toggles (at the fifth or sixth
+core edge that samples the reset high), and then completes normally.
 
 Both resets are synchronized by two-flop synchronizers in their own domain; all other flops use
 synchronous reset. The delay from the release of ``rst_n`` to the release of the logic is 2 to 3 core
@@ -321,6 +327,9 @@ Requests and returns
      - none on returns; the block always takes a beat
    * - worst return time ``T``
      - 40 core cycles from a request to its return, with up to eight requests queued upstream
+   * - outstanding request
+     - from the edge after the one at which the upstream samples ``llr_req_valid`` high until its
+       return; a return sampled at that edge or earlier finds nothing outstanding
    * - return with nothing outstanding
      - dropped without a credit and counted in ``DROP_COUNT``
    * - return during core reset
@@ -479,10 +488,14 @@ which enters on the north edge and leaves on the south edge.
      - in
      - 1
      - registered stop from the next engine or the collector
-   * - ``scan_en``, ``scan_mode``
+   * - ``scan_en``
      - in
      - 1
-     - as at the top
+     - scan shift enable and test enable of every clock gate, low in functional operation
+   * - ``scan_mode``
+     - in
+     - 1
+     - not read (the top's test gates hold ``scan_en`` low outside test mode)
    * - ``scan_in``, ``scan_out``
      - in, out
      - 2
@@ -535,7 +548,9 @@ Each engine sends one packet for every decoding it ends: a header beat and, for 
 packets, and when a packet from the previous engine and one of its own are both waiting at a packet
 boundary it takes them in turn, so neither side starves. Each hop drives ``*_stop`` from a register and
 buffers enough beats to absorb everything already in flight when its stop rises, so no beat is lost
-however long the collector is held.
+however long the collector is held. A hop's ``chain_out_valid`` is high for at most one cycle after
+the edge at which its port flop samples ``chain_out_stop`` high, and each hop absorbs every beat that
+such a sender launches after its own stop rises.
 
 Engine result header (chain):
 
@@ -646,9 +661,17 @@ Register map
 
 The register port is an AXI4-Lite slave with 32-bit data and a 16-bit byte address. Addresses are word
 aligned; bits 1:0 of an address are ignored. Write strobes select bytes. A read of an unmapped address
-returns 0 with SLVERR, and a write to one changes nothing and returns SLVERR. A write to a read-only register
-returns OKAY and changes nothing. The port accepts one
-transfer at a time; when a read and a write are both presented, the read goes first.
+returns 0 with SLVERR, and a write to one changes nothing and returns SLVERR. A write to a read-only or
+clear-on-read register returns OKAY and changes nothing. Bits that no field names read 0 and ignore
+writes.
+
+The port serves one transfer at a time and raises its readys again only once every response has been
+taken. It can accept a read and a write's address and data at the same enabled edge. The read is then
+served first and the write at the next enabled edge, before the port accepts any other transfer, and
+the two responses come in that order. A write that the port has accepted is served before it accepts
+any other transfer, and before the register reset of a core reset that it sees afterwards (see
+Resets). A write's address and data may also come at different edges. The write is then served at the
+edge that completes it, or right after a read accepted at that edge.
 
 Global registers:
 
@@ -675,7 +698,8 @@ Global registers:
      - ``STATUS``
      - RO
      - 0
-     - bit 0 ``BUSY`` (a slot is running), bit 1 ``LIST_OVERFLOW`` (of the last slot)
+     - bit 0 ``BUSY`` (a slot is running), bit 1 ``LIST_OVERFLOW`` (of the last slot whose slot-done
+       beat was taken)
    * - 0x000C
      - ``ERROR``
      - RW1C
@@ -738,17 +762,20 @@ Per carrier ``c`` (0 to 3) at ``0x0100 (c + 1)``:
      - bits 15:0 LLR address of the CORESET's first LLR
    * - +0x40 + 0x10 s
      - ``SS_CFG`` (s = 0 to 3)
-     - bit 0 enable, bit 1 UE-specific, bits 3:2 CORESET index, bits 7:4 RNTI mask, bits 11:8 to
-       27:24 candidate counts ``M`` for aggregation levels 1, 2, 4, 8 and 16 (0 to 8 each)
+     - bit 0 enable, bit 1 UE-specific, bits 3:2 CORESET index (0 to 2), bits 7:4 RNTI mask, bits
+       11:8 to 27:24 candidate counts ``M`` for aggregation levels 1, 2, 4, 8 and 16 (0 to 8 each)
    * - +0x44 + 0x10 s
      - ``SS_SIZES``
      - bits 7:0 DCI size A0, bits 15:8 DCI size A1 (0 when unused); each 12 to 140
 
+Field values outside the ranges given, and interleaved CORESETs whose bundle and interleaver sizes TS
+38.211 clause 7.3.2.2 does not allow for their duration and size, are not supported.
+
 Side effects act in the core domain as a single-cycle pulse in the core cycle after the enabled AXI edge
-at which the port accepts the transfer, ahead of its response, so an AXI cycle that spans two core cycles never acts twice: ``SLOT_START``, the
-write-one-to-clear of ``ERROR``, and the clear-on-read of ``DROP_COUNT`` and ``ENGINE_MAX``. A
-clear-on-read register returns its value before the clear; an event in the same cycle as the clear is
-counted after it.
+at which the port serves the transfer, ahead of its response, so an AXI cycle that spans two core
+cycles never acts twice: ``SLOT_START``, the write-one-to-clear of ``ERROR``, and the clear-on-read of
+``DROP_COUNT`` and ``ENGINE_MAX``. A clear-on-read register returns its value before the clear; an
+event in the same cycle as the clear is counted after it.
 
 Configuration during a slot
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

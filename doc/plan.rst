@@ -108,7 +108,8 @@ the bit value ``v`` for ``c'(k)``, with ``i = Pi(k)``:
 * if ``i < A`` (a payload bit ``a(i)``) and ``v`` = 1, ``P`` becomes ``P xor row(A - 1 - i)``;
 * if ``i >= A`` (CRC bit ``j = i - A``), the expected value is bit ``23 - j`` of ``P``. For ``j`` < 8 a
   mismatch sets ``F``. For ``j`` >= 8, RNTI ``r`` stays in ``R`` only if ``v xor`` bit ``15 - (j - 8)``
-  of RNTI ``r`` equals the expected value; when ``R`` becomes empty, ``F`` is set.
+  of RNTI ``r`` equals the expected value; when ``R`` is empty after an update, ``F`` is set, so an RNTI
+  mask of 0 never gives a DCI.
 
 The interleaver places each CRC bit after every payload bit that it depends on, so ``P`` is complete for
 bit ``j`` when bit ``j`` is decoded.
@@ -148,6 +149,13 @@ visits. The 64 leaves of 8 bits cost one cycle a frozen bit and two an informati
 Rate-0 nodes of the frozen set of TS 38.212 remove most of the left half of the tree at this rate.
 The figure measured on the RTL is reported by the workload run of the testbench as
 ``decode_cycles``.
+
+The slot goal of 18,500 cycles is set for the workload case (48, 24 and 8 decodings at AL 4, 8 and 16,
+N = 512, K = 164) with an adjacent demodulator. It does not hold for every slot of 80 decodings or every
+return time. With every return at T = 40 cycles the 8 credits carry at most one beat in 5 cycles, so a
+slot's fill takes at least 5 cycles a beat (27, 54 and 108 beats for a decoding at AL 4, 8 and 16),
+whatever the engines do. The workload case has 3,456 beats and therefore needs at least 17,280 cycles
+at T = 40.
 
 LLR return latency
 ------------------
@@ -245,8 +253,10 @@ Insertion is planned as 250 ps to the taps and at most 300 ps inside an engine, 
 limit of 595 ps. Port registers of one clock at the north and the south edge stay within 20 ps of each
 other, because port budgets count from their mean arrival. The chain hops ``u_engine_1`` to
 ``u_engine_2`` and ``u_engine_5`` to ``u_engine_6`` have branches that split at the root, so most of
-their insertion is uncommon path and OCV takes about 64 ps of hold at FF there. Those hops get the hold
-margin in the engine's port budgets.
+their insertion is uncommon path and OCV takes about 64 ps of hold at FF there. The engine's port
+budgets give no hold margin, since its constraints set every port's minimum delay to 0, so the hold of
+those hops is measured in the flat timing check (+68.5 and +83.1 ps at FF in run H1,
+integration notes).
 
 Power
 -----

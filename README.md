@@ -50,7 +50,7 @@ The table holds the figures of release 1.0, which is signed off at both levels; 
 | static IR drop | 3% per rail; we split it 0.5% engine, 2.5% top | engine 0.30%; top 1.65% VDD, 1.92% VSS | S8 (06ef05b), S11 (6986ae9) |
 | LLR return latency | at most 8 cycles | 8 at N = 128 and 512, every engine | `check-llr_latency`, b79fa31 |
 | decode cycles, N = 512, K = 164 | at most 1,800 | 1,624 | testbench workload run, b79fa31; S13 |
-| slot cycles, 80 decodings | at most 18,500 | 14,491 (17,822 with every return at 40 cycles) | same |
+| slot cycles, workload case (48, 24 and 8 decodings at AL 4, 8 and 16) | at most 18,500 with an adjacent demodulator; at T = 40 the 8 credits carry at most one beat in 5 cycles, so the case's 3,456 beats need at least 17,280 (design plan, decode schedule) | 14,491 with returns within 4 cycles, 17,822 with returns within 1 to 40 | testbench workload run with `+latency_max=4` and `40`, ae989e5 |
 | cells | about 183,000 (engine 21,000 planned, top 15,000) | engine 55,359 synthesized (limit 63,000), top 29,943 (limit 45,000) | S8, S11 |
 | power | | engine 48.4 mW, top 395.5 mW, at SS on the workload run | S8, S11 |
 | mutants | 85% and 70% | top 27 of 30 and 17 of 20; engine 27 of 30 and 18 of 20 | S14, S13 at 1b4bc1c |

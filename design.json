@@ -85,7 +85,9 @@
       "+test=axi_reset +axi_phase=1",
       "+test=resets +seed=1",
       "+test=resets +seed=2 +axi_phase=1",
-      "+test=regs"
+      "+test=regs",
+      "+test=port_order",
+      "+test=stray_return"
     ]
   },
   "spec": "doc/interface.rst",

@@ -21,7 +21,8 @@ test:
 * The upstream demodulator answers each request with the 16 LLRs of the case's CORESET image, in
   order, between 1 and 40 cycles after the request. It also holds returns and then releases them back
   to back, always within 40 cycles of each request. It fails the run when more than eight requests
-  are outstanding, and it can send returns with nothing outstanding.
+  are outstanding, and it can send returns with nothing outstanding. Such a return is sent only when
+  no request was sampled before the edge that samples the return.
 * The DCI receiver drives ``dci_ready`` high, at random, in long stretches, or low. It checks that a
   waiting beat stays unchanged, drops a packet in progress on a beat with bit 63 set, and requires the
   reset marker as the first beat after every core reset. It compares the DCI packets of a slot as a
@@ -61,7 +62,8 @@ Runs
 
 Cycles and times are for the whole run on the RTL, one thread. They come from a bench run of the
 sign-off tool on the working tree, which is not yet in the run records. With other jobs on the machine
-the twelve runs took 23.8 s together.
+the first twelve runs took 23.8 s together; the figures of ``regs``, ``port_order`` and
+``stray_return`` come from a run at ae989e5 with the bench of this table.
 
 .. list-table::
    :header-rows: 1
@@ -146,8 +148,27 @@ the twelve runs took 23.8 s together.
        rules, one slot per ``SLOT_START``, write-one-to-clear, ``DROP_COUNT`` read while drops arrive,
        then case ``basic``
      - DR-10, DR-20
-     - 11,722
-     - 1.0
+     - 11,712
+     - 0.5
+   * - ``+test=port_order``
+     - at both AXI phases relative to the reset release: a write of ``RNTI01`` accepted at the same
+       enabled edge as a read of ``ID``, then six reads of ``RNTI01``, each presented as soon as the
+       response before it is taken, and the same with a ``SLOT_START`` write beside a ``STATUS`` read
+       in an empty slot. Then 21 core resets that fall up to three core cycles after the edge that
+       accepts a ``THRESHOLD`` write beside an ``ID`` read whose ``axi_rready`` is held low for 20, 30
+       or 40 AXI cycles, and 8 that fall 2 to 9 core cycles ahead of that edge while a slot runs, where
+       a write accepted before the readys drop must meet ``BUSY`` (SLVERR)
+     - register port order (RTL mended at ae989e5)
+     - 5,926
+     - 0.2
+   * - ``+test=stray_return``
+     - case ``overlap``, whose first decoding carries a DCI, with every request answered after 4
+       cycles. A first slot gives the edge R at which the first request is sampled, then one slot
+       each has a single return with nothing outstanding at R-3, R-2, R-1 and R. Then two slots each
+       of ``overlap`` and ``basic`` with such returns at one in six idle edges
+     - LLR return matching (RTL mended at ae989e5)
+     - 36,810
+     - 2.0
 
 ``+test=case +case=NAME`` plays any single case and is meant for debugging. ``+show`` prints every DCI
 header as it is taken, with its engine and decode cycles.
@@ -161,7 +182,7 @@ that CCE, or on a DCI header with another CCE.
 Results
 -------
 
-All twelve runs pass on the current RTL.
+All fourteen runs pass on the current RTL, with these figures:
 
 .. list-table::
    :header-rows: 1

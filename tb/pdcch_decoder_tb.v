@@ -180,6 +180,10 @@ module pdcch_decoder_tb;
   integer     latency_min = 1;
   integer     latency_max = RETURN_TIME;
   integer     spurious_requested = 0;
+  integer     stray_cycle = -1;         // edge at which one stray return is sampled
+  integer     stray_odds = 0;           // a stray at one idle edge in stray_odds, 0 for none
+  integer     strays_sent = 0;
+  integer     first_request_cycle = -1;
 
   function automatic [95:0] llr_beat(input [15:0] address);
     integer j;
@@ -195,12 +199,16 @@ module pdcch_decoder_tb;
   always @(posedge clk) begin : upstream
     integer slot;
     reg     send;
+    reg     stray_due;
 
     llr_rsp_valid <= 1'b0;
     if (bench_started) begin
 
       // Request
       if (llr_req_valid) begin
+        if (first_request_cycle < 0) begin
+          first_request_cycle = cycle;
+        end
         slot = request_tail % 16;
         request_address[slot] = llr_req_addr;
         request_cycle[slot] = cycle;
@@ -219,6 +227,18 @@ module pdcch_decoder_tb;
         slot = request_head % 16;
         bursting = (upstream_mode == UPSTREAM_BURST) || (upstream_mode == UPSTREAM_MIXED && $urandom_range(2, 0) == 0);
         burst_release = bursting ? request_cycle[slot] + $urandom_range(RETURN_TIME, RETURN_TIME / 2) : 0;
+      end
+
+      // Stray for the next edge, which must find nothing outstanding. A request sampled at that same
+      // edge is not yet outstanding.
+      stray_due = cycle + 1 == stray_cycle;
+      if (stray_due && request_head != request_tail) begin
+        fail($sformatf("stray return for cycle %0d would meet an outstanding LLR request", stray_cycle));
+      end
+      if (stray_odds > 0 && request_head == request_tail) begin
+        if ($urandom_range(stray_odds - 1, 0) == 0) begin
+          stray_due = 1'b1;
+        end
       end
 
       // Return for the next edge, in request order
@@ -246,6 +266,10 @@ module pdcch_decoder_tb;
         llr_rsp_valid <= 1'b1;
         llr_rsp_data <= {$urandom, $urandom, $urandom};
         spurious_sent = spurious_sent + 1;
+      end else if (request_head == request_tail && stray_due) begin
+        llr_rsp_valid <= 1'b1;
+        llr_rsp_data <= {$urandom, $urandom, $urandom};
+        strays_sent = strays_sent + 1;
       end
     end
   end
@@ -752,6 +776,155 @@ module pdcch_decoder_tb;
       read_register(address, data);
       if ((data & mask) != (expected & mask)) begin
         fail($sformatf("register %04h reads %08h, expected %08h under mask %08h", address, data, expected, mask));
+      end
+    end
+  endtask
+
+  // PAIRED ACCESS
+
+  localparam MAX_PAIRED_READS = 8;
+
+  reg [31:0] paired_data [0:MAX_PAIRED_READS];
+  reg [1:0]  paired_response [0:MAX_PAIRED_READS];
+  integer    paired_accept [0:MAX_PAIRED_READS];
+  integer    paired_write_accept = -1;
+  reg [1:0]  paired_write_response = 2'b11;
+  integer    paired_edge = -1;    // E0, the enabled edge at which the write and the first read are presented
+
+  // A write and a read of first_address presented together at E0, then reads of next_address, each one
+  // as soon as the response before it is taken. axi_rready stays low for hold AXI cycles from E0.
+  task automatic paired_access(input [15:0] write_address, input [31:0] write_data, input [15:0] first_address,
+                               input [15:0] next_address, input integer next_reads, input integer hold);
+    integer now;
+    integer edges;
+    integer read_index;
+    reg     address_done;
+    reg     data_done;
+    reg     write_done;
+    reg     read_accepted;
+    reg     running;
+    reg     address_valid;
+    reg     data_valid;
+    reg     read_valid;
+    begin
+      paired_write_accept = -1;
+      paired_write_response = 2'b11;
+      paired_edge = -1;
+      for (read_index = 0; read_index <= next_reads; read_index = read_index + 1) begin
+        paired_accept[read_index] = -1;
+        paired_data[read_index] = 32'd0;
+        paired_response[read_index] = 2'b11;
+      end
+
+      // Idle port, readys high for E0
+      edges = 0;
+      axi_edge;
+      now = cycle;
+      @(negedge clk);
+      while (!(axi_awready && axi_wready && axi_arready) && edges < 4) begin
+        edges = edges + 1;
+        axi_edge;
+        now = cycle;
+        @(negedge clk);
+      end
+      paired_edge = now + 2;
+      axi_awaddr = write_address;
+      axi_wdata = write_data;
+      axi_wstrb = 4'hF;
+      axi_awvalid = 1'b1;
+      axi_wvalid = 1'b1;
+      axi_araddr = first_address;
+      axi_arvalid = 1'b1;
+      axi_bready = 1'b1;
+      axi_rready = hold == 0;
+
+      address_done = 1'b0;
+      data_done = 1'b0;
+      write_done = 1'b0;
+      read_accepted = 1'b0;
+      read_index = 0;
+      edges = 0;
+      running = 1'b1;
+      while (running) begin
+        axi_edge;
+        now = cycle;
+        edges = edges + 1;
+        address_valid = axi_awvalid;
+        data_valid = axi_wvalid;
+        read_valid = axi_arvalid;
+
+        // Write
+        if (axi_awvalid && axi_awready) begin
+          address_done = 1'b1;
+          address_valid = 1'b0;
+        end
+        if (axi_wvalid && axi_wready) begin
+          data_done = 1'b1;
+          data_valid = 1'b0;
+        end
+        if (axi_bvalid && paired_write_accept < 0) begin
+          fail($sformatf("axi_bvalid before the write to %04h was accepted", write_address));
+        end
+        if (axi_bvalid && axi_bready && !write_done) begin
+          paired_write_response = axi_bresp;
+          write_done = 1'b1;
+        end
+        if (address_done && data_done && paired_write_accept < 0) begin
+          paired_write_accept = now;
+        end
+
+        // Reads, one at a time
+        if (axi_rvalid && !read_accepted) begin
+          fail($sformatf("axi_rvalid before read %0d of the paired access was accepted", read_index));
+        end
+        if (read_accepted && axi_rvalid && axi_rready) begin
+          paired_data[read_index] = axi_rdata;
+          paired_response[read_index] = axi_rresp;
+          read_accepted = 1'b0;
+          read_index = read_index + 1;
+          if (read_index <= next_reads) begin
+            axi_araddr = next_address;
+            read_valid = 1'b1;
+          end
+        end else if (axi_arvalid && axi_arready) begin
+          paired_accept[read_index] = now;
+          read_accepted = 1'b1;
+          read_valid = 1'b0;
+        end
+
+        if (edges > AXI_TIMEOUT) begin
+          fail($sformatf("paired access to %04h not finished after %0d AXI cycles", write_address, AXI_TIMEOUT));
+        end
+        running = !write_done || read_index <= next_reads;
+        @(negedge clk);
+        axi_awvalid = address_valid;
+        axi_wvalid = data_valid;
+        axi_arvalid = read_valid;
+        axi_bready = running;
+        axi_rready = running && edges >= hold;
+        axi_write_open = paired_write_accept >= 0 && !write_done;
+        axi_read_open = read_accepted;
+      end
+    end
+  endtask
+
+  // Every read accepted after the write's handshake must see the write
+  task automatic check_paired_reads(input string label, input integer next_reads, input [31:0] mask, input [31:0] expected);
+    integer index;
+    integer wrong;
+    begin
+      if (paired_write_response != OKAY) begin
+        fail($sformatf("%s: write answered %0d", label, paired_write_response));
+      end
+      wrong = 0;
+      for (index = next_reads; index > 0; index = index - 1) begin
+        if (paired_response[index] != OKAY || (paired_accept[index] > paired_write_accept && (paired_data[index] & mask) != (expected & mask))) begin
+          wrong = index;
+        end
+      end
+      if (wrong > 0) begin
+        fail($sformatf("%s: read %0d, accepted %0d AXI cycles after the write, returned %08h response %0d, expected %08h under mask %08h",
+                       label, wrong, (paired_accept[wrong] - paired_write_accept) / 2, paired_data[wrong], paired_response[wrong], expected, mask));
       end
     end
   endtask
@@ -1774,6 +1947,203 @@ module pdcch_decoder_tb;
     end
   endtask
 
+  task automatic test_port_order;
+    integer    phase;
+    integer    round;
+    integer    offset;
+    integer    hold;
+    integer    release_cycle;
+    reg [31:0] data;
+    reg [15:0] expected;
+    string     edge_name;
+    begin
+      upstream_mode = UPSTREAM_MIXED;
+      for (phase = 0; phase < 2; phase = phase + 1) begin
+        apply_reset(RESET_BOTH, CORE_RESET_MIN, CORE_RESET_MIN, phase);
+        ready_mode = READY_RANDOM;
+        wait_marker;
+
+        // RNTI01 write beside an ID read, then reads of RNTI01
+        paired_access(carrier_register(0, 1), 32'h20D8_8EA6, REG_ID, carrier_register(0, 1), 6, 0);
+        if (paired_data[0] != ID_VALUE || paired_response[0] != OKAY) begin
+          fail($sformatf("ID read beside an RNTI01 write returned %08h response %0d", paired_data[0], paired_response[0]));
+        end
+        check_paired_reads("RNTI01 write beside an ID read", 6, 32'hFFFF_FFFF, 32'h20D8_8EA6);
+        expect_register(carrier_register(0, 1), 32'hFFFF_FFFF, 32'h20D8_8EA6);
+
+        // Slot start beside a STATUS read, then reads of STATUS. The receiver holds the slot-done beat, so
+        // BUSY stays high until the reads are done.
+        load_empty_slot;
+        ready_mode = READY_LOW;
+        slots_started = slots_started + 1;
+        paired_access(REG_CONTROL, 32'h0000_0001, REG_STATUS, REG_STATUS, 6, 0);
+        slot_start_cycle = paired_write_accept;
+        check_paired_reads("SLOT_START beside a STATUS read", 6, 32'h1, 32'h1);
+        ready_mode = READY_HIGH;
+        wait_slot_done(2000);
+        check_after_slot;
+
+        // Core reset around a THRESHOLD write accepted beside a held ID read
+        ready_mode = READY_RANDOM;
+        for (round = 0; round < 21; round = round + 1) begin
+          offset = round % 7 - 3;
+          hold = 20 + 10 * (round / 7);
+          paired_edge = -1;
+          release_cycle = -1;
+          fork
+            paired_access(REG_THRESHOLD, 32'h0000_1234, REG_ID, REG_ID, 0, hold);
+            begin
+              while (paired_edge < 0) begin
+                @(posedge clk);
+              end
+              while (cycle < paired_edge + offset) begin
+                @(posedge clk);
+              end
+              apply_reset(RESET_CORE, CORE_RESET_MIN, 0, (round + phase) % 2);
+              release_cycle = cycle;
+            end
+          join
+          edge_name = (offset < 0) ? $sformatf("%0d core cycles before E0", -offset) : $sformatf("%0d core cycles after E0", offset);
+          if (paired_accept[0] != paired_edge || paired_write_accept != paired_edge) begin
+            $display("write accepted %0d and read %0d core cycles after E0", paired_write_accept - paired_edge, paired_accept[0] - paired_edge);
+          end
+          if (paired_data[0] != ID_VALUE || paired_response[0] != OKAY) begin
+            fail($sformatf("ID read across a core reset falling %s returned %08h response %0d", edge_name, paired_data[0], paired_response[0]));
+          end
+          if (paired_write_response != OKAY) begin
+            fail($sformatf("THRESHOLD write across a core reset falling %s answered %0d", edge_name, paired_write_response));
+          end
+          wait_marker;
+          expected = (paired_write_accept < release_cycle) ? 16'hFFFF : 16'h1234;
+          read_register(REG_THRESHOLD, data);
+          if (data[15:0] != expected) begin
+            fail($sformatf("THRESHOLD reads %04h after a core reset falling %s, where E0 accepted a write of 1234 beside an ID read held %0d AXI cycles; expected %04h",
+                           data[15:0], edge_name, hold, expected));
+          end
+        end
+
+        // The same while a slot runs, with the reset falling 2 to 9 core cycles ahead of E0, so that the port
+        // sees it at about the edge that accepts the pair. A write accepted before the readys drop acts
+        // before the register reset, so it meets BUSY and is answered SLVERR; one accepted after the
+        // release is taken.
+        for (round = 0; round < 8; round = round + 1) begin
+          load_empty_slot;
+          ready_mode = READY_LOW;
+          start_slot;
+          paired_edge = -1;
+          release_cycle = -1;
+          offset = cycle;
+          fork
+            begin
+              apply_reset(RESET_CORE, CORE_RESET_MIN, 0, (round + phase) % 2);
+              release_cycle = cycle;
+            end
+            begin
+              wait_cycles(round);
+              paired_access(REG_THRESHOLD, 32'h0000_5678, REG_ID, REG_ID, 0, 20);
+            end
+          join
+          offset = offset + 1 - paired_edge;
+          edge_name = (offset < 0) ? $sformatf("%0d core cycles before E0", -offset) : $sformatf("%0d core cycles after E0", offset);
+          if (paired_data[0] != ID_VALUE || paired_response[0] != OKAY) begin
+            fail($sformatf("ID read in a running slot across a core reset falling %s returned %08h response %0d", edge_name, paired_data[0], paired_response[0]));
+          end
+          if (paired_write_response != ((paired_write_accept < release_cycle) ? SLVERR : OKAY)) begin
+            fail($sformatf("THRESHOLD write in a running slot, accepted %0d core cycles after E0, across a core reset falling %s answered %0d",
+                           paired_write_accept - paired_edge, edge_name, paired_write_response));
+          end
+          ready_mode = READY_RANDOM;
+          wait_marker;
+          expected = (paired_write_accept < release_cycle) ? 16'hFFFF : 16'h5678;
+          read_register(REG_THRESHOLD, data);
+          if (data[15:0] != expected) begin
+            fail($sformatf("THRESHOLD reads %04h after a core reset falling %s in a running slot; expected %04h", data[15:0], edge_name, expected));
+          end
+          write_register(REG_THRESHOLD, 32'h0000_FFFF, OKAY);
+        end
+      end
+    end
+  endtask
+
+  task automatic test_stray_return;
+    integer    offset;
+    integer    request_delay;
+    integer    round;
+    integer    strays;
+    reg [31:0] drops;
+    reg [31:0] errors;
+    string     edge_name;
+    begin
+
+      // Edge R of the first request, in a clean slot. The first decoding of case overlap carries a DCI, so
+      // a stray taken as the answer to its first request loses that DCI.
+      upstream_mode = UPSTREAM_RANDOM;
+      latency_min = 4;
+      latency_max = 4;
+      ready_mode = READY_HIGH;
+      first_request_cycle = -1;
+      play_case("overlap");
+      request_delay = first_request_cycle - slot_start_cycle;
+      $display("first LLR request sampled %0d cycles after the slot start", request_delay);
+
+      // One stray at each edge from R-3 to R
+      for (offset = -3; offset <= 0; offset = offset + 1) begin
+        edge_name = (offset == 0) ? "R" : $sformatf("R%0d", offset);
+        program_case;
+        clear_polled;
+        first_request_cycle = -1;
+        start_slot;
+        stray_cycle = slot_start_cycle + request_delay + offset;
+        if (stray_cycle <= cycle + 1) begin
+          fail($sformatf("slot start answered too late to place a stray return at %s", edge_name));
+        end
+        while (cycle < stray_cycle + 8) begin
+          @(posedge clk);
+        end
+        stray_cycle = -1;
+        if (first_request_cycle - slot_start_cycle != request_delay) begin
+          fail($sformatf("first LLR request sampled %0d cycles after the slot start, %0d in the first slot",
+                         first_request_cycle - slot_start_cycle, request_delay));
+        end
+        read_register(REG_DROP_COUNT, drops);
+        read_register(REG_ERROR, errors);
+        if (drops[15:0] != 16'd1 || errors[2:0] != 3'b100) begin
+          fail($sformatf("stray LLR return at %s, with nothing outstanding: DROP_COUNT %0d and ERROR %0h, expected 1 and 4",
+                         edge_name, drops[15:0], errors[2:0]));
+        end
+        write_register(REG_ERROR, 32'h4, OKAY);
+        wait_slot_done(100000);
+        check_after_slot;
+      end
+
+      // Strays at random idle edges
+      for (round = 0; round < 4; round = round + 1) begin
+        upstream_mode = (round < 2) ? UPSTREAM_RANDOM : UPSTREAM_MIXED;
+        latency_min = 1;
+        latency_max = (round < 2) ? 4 : RETURN_TIME;
+        ready_mode = READY_RANDOM;
+        load_case((round % 2 == 0) ? "overlap" : "basic");
+        program_case;
+        clear_polled;
+        strays = strays_sent;
+        start_slot;
+        stray_odds = 6;
+        wait_slot_done(100000);
+        stray_odds = 0;
+        wait_cycles(40);
+        strays = strays_sent - strays;
+        read_register(REG_DROP_COUNT, drops);
+        read_register(REG_ERROR, errors);
+        if (drops[15:0] != strays || errors[2:0] != ((strays > 0) ? 3'b100 : 3'b000)) begin
+          fail($sformatf("case %s: %0d stray LLR returns, DROP_COUNT %0d, ERROR %0h", case_name, strays, drops[15:0], errors[2:0]));
+        end
+        $display("case %s: %0d stray LLR returns dropped and counted", case_name, strays);
+        write_register(REG_ERROR, 32'h4, OKAY);
+        check_after_slot;
+      end
+    end
+  endtask
+
   // MAIN
 
   integer index;
@@ -1857,6 +2227,10 @@ module pdcch_decoder_tb;
       test_resets;
     end else if (test_name == "regs") begin
       test_regs;
+    end else if (test_name == "port_order") begin
+      test_port_order;
+    end else if (test_name == "stray_return") begin
+      test_stray_return;
     end else if (test_name == "case") begin
       if (!$value$plusargs("case=%s", case_name)) begin
         fail("+test=case needs +case=NAME");

@@ -85,9 +85,7 @@
       "+test=axi_reset +axi_phase=1",
       "+test=resets +seed=1",
       "+test=resets +seed=2 +axi_phase=1",
-      "+test=regs",
-      "+test=port_order",
-      "+test=stray_return"
+      "+test=regs"
     ]
   },
   "spec": "doc/interface.rst",

@@ -62,8 +62,9 @@ Runs
 
 Cycles and times are for the whole run on the RTL, one thread. They come from a bench run of the
 sign-off tool on the working tree, which is not yet in the run records. With other jobs on the machine
-the first twelve runs took 23.8 s together; the figures of ``regs``, ``port_order`` and
-``stray_return`` come from a run at ae989e5 with the bench of this table.
+the twelve runs took 23.8 s together before ``regs`` and ``core_reset`` took in the runs of the register
+port's order and the LLR link's outstanding requests; the figures of those two come from run S20
+(twelfth pass). ``+test=port_order`` and ``+test=stray_return`` run those parts alone.
 
 .. list-table::
    :header-rows: 1
@@ -121,10 +122,15 @@ the first twelve runs took 23.8 s together; the figures of ``regs``, ``port_orde
        clean slot, then a core reset that cuts a DCI packet after its header, and a clean slot. Then
        two core resets in the middle of decoding, each followed by the same case in full: ``dense``
        after its fourth DCI (the AL 1 codes decoding) and ``dense_repetition`` after its 40th (the
-       N = 512 decodings in every engine), with a random delay of up to 400 cycles
-     - DR-5, DR-7, DR-9, DR-19
-     - 43,408
-     - 3.9
+       N = 512 decodings in every engine), with a random delay of up to 400 cycles. Then the LLR
+       link's rule for outstanding requests (``stray_return``): in case ``overlap``, whose first
+       decoding carries a DCI, with every request answered after 4 cycles, a first slot gives the edge
+       R at which the first request is sampled, then one slot each has a single return with nothing
+       outstanding at R-3, R-2, R-1 and R, then two slots each of ``overlap`` and ``basic`` have such
+       returns at one in six idle edges
+     - DR-5, DR-7, DR-9, DR-19; LLR return matching (RTL mended at ae989e5)
+     - 79,846
+     - 4.1
    * - ``+test=axi_reset +axi_phase=1``
      - AXI reset of 8 AXI cycles in each core cycle of a read and of a write while a slot runs, with
        a register access right after each, then the slot ends normally
@@ -146,29 +152,17 @@ the first twelve runs took 23.8 s together; the figures of ``regs``, ``port_orde
      - register map at both AXI phases relative to the reset release: reset values, field
        read-back, byte strobes, unmapped addresses, a read and a write presented together, busy
        rules, one slot per ``SLOT_START``, write-one-to-clear, ``DROP_COUNT`` read while drops arrive,
-       then case ``basic``
-     - DR-10, DR-20
-     - 11,712
-     - 0.5
-   * - ``+test=port_order``
-     - at both AXI phases relative to the reset release: a write of ``RNTI01`` accepted at the same
-       enabled edge as a read of ``ID``, then six reads of ``RNTI01``, each presented as soon as the
-       response before it is taken, and the same with a ``SLOT_START`` write beside a ``STATUS`` read
-       in an empty slot. Then 21 core resets that fall up to three core cycles after the edge that
-       accepts a ``THRESHOLD`` write beside an ``ID`` read whose ``axi_rready`` is held low for 20, 30
-       or 40 AXI cycles, and 8 that fall 2 to 9 core cycles ahead of that edge while a slot runs, where
-       a write accepted before the readys drop must meet ``BUSY`` (SLVERR)
-     - register port order (RTL mended at ae989e5)
-     - 5,926
-     - 0.2
-   * - ``+test=stray_return``
-     - case ``overlap``, whose first decoding carries a DCI, with every request answered after 4
-       cycles. A first slot gives the edge R at which the first request is sampled, then one slot
-       each has a single return with nothing outstanding at R-3, R-2, R-1 and R. Then two slots each
-       of ``overlap`` and ``basic`` with such returns at one in six idle edges
-     - LLR return matching (RTL mended at ae989e5)
-     - 36,810
-     - 2.0
+       then case ``basic``. Then the port's order (``port_order``), at both AXI phases: a write of
+       ``RNTI01`` accepted at the same enabled edge as a read of ``ID``, then six reads of
+       ``RNTI01``, each presented as soon as the response before it is taken, and the same with a
+       ``SLOT_START`` write beside a ``STATUS`` read in an empty slot. Then 21 core resets that fall up
+       to three core cycles after the edge that accepts a ``THRESHOLD`` write beside an ``ID`` read
+       whose ``axi_rready`` is held low for 20, 30 or 40 AXI cycles, and 8 that fall 2 to 9 core cycles
+       ahead of that edge while a slot runs, where a write accepted before the readys drop must meet
+       ``BUSY`` (SLVERR)
+     - DR-10, DR-20; register port order (RTL mended at ae989e5)
+     - 17,596
+     - 1.0
 
 ``+test=case +case=NAME`` plays any single case and is meant for debugging. ``+show`` prints every DCI
 header as it is taken, with its engine and decode cycles.
@@ -182,7 +176,7 @@ that CCE, or on a DCI header with another CCE.
 Results
 -------
 
-All fourteen runs pass on the current RTL, with these figures:
+All twelve runs pass on the current RTL, with these figures:
 
 .. list-table::
    :header-rows: 1
@@ -205,8 +199,9 @@ within the worst-case 40 (``+latency_max=N``).
 
 Line and branch coverage over all runs pass the 90% bars. The branches that remain are:
 
-* The default arms of the state machines in ``axi_lite_slave``, ``candidate_enumerator`` and
-  ``engine_control``.
+* The default arms of the state machines in ``candidate_enumerator`` and ``engine_control``.
+* The end of the walk in ``candidate_enumerator`` right after a decoding of the last search space of
+  carrier 3 at AL 16, which no case configures.
 * Saturation that the inputs cannot reach. The repetition sum in ``rate_recovery`` is at most four
   copies of 31 (124), and the path metric in ``path_sorter`` stays below 65,535 because 512 penalties
   of at most 127 make 65,024.

@@ -2221,12 +2221,14 @@ module pdcch_decoder_tb;
       test_stall;
     end else if (test_name == "core_reset") begin
       test_core_reset;
+      test_stray_return;
     end else if (test_name == "axi_reset") begin
       test_axi_reset;
     end else if (test_name == "resets") begin
       test_resets;
     end else if (test_name == "regs") begin
       test_regs;
+      test_port_order;
     end else if (test_name == "port_order") begin
       test_port_order;
     end else if (test_name == "stray_return") begin

@@ -70,7 +70,8 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases",
+      "tests/extra"
     ],
     "seconds": 40,
     "plusargs": [

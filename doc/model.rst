@@ -44,7 +44,8 @@ Modules
    * - ``stimulus``
      - DCI encoding, scrambling and quantized QPSK LLRs with Gaussian noise
    * - ``gen_cases``
-     - the test cases in ``tests/cases/`` (format and list in ``tests/cases/README.rst``)
+     - the test cases in ``tests/cases/`` (format and list in ``tests/cases/README.rst``) and the
+       cases that the testbench adds in ``tests/extra/``
    * - ``selftest``
      - the model's own checks
 

@@ -3,10 +3,10 @@ Verification
 
 The top-level testbench ``tb/pdcch_decoder_tb.v`` drives ``pdcch_decoder`` at its ports only and judges
 it against the interface specification and the cases that ``model/gen_cases.py`` writes into
-``tests/cases/``. It was written from the specification, without reference to the RTL's internals. It
-runs in Verilator (``--binary --timing``) from the repository root, once for each plusargs entry of
-``design.json``. A run ends with ``BENCH PASS`` as its last line, or with ``BENCH FAIL`` and the first
-failed check, and every run has a watchdog of 150,000 core cycles.
+``tests/cases/`` and ``tests/extra/``. It was written from the specification, without reference to the
+RTL's internals. It runs in Verilator (``--binary --timing``) from the repository root, once for each
+plusargs entry of ``design.json``. A run ends with ``BENCH PASS`` as its last line, or with ``BENCH FAIL``
+and the first failed check, and every run has a watchdog of 150,000 core cycles.
 
 Testbench
 ---------
@@ -57,6 +57,25 @@ Both cases give a DCI on every decoding and about ten DCIs to each engine, so ea
 engines sees noisy DCIs, back-to-back decodings with other code lengths and frozen sets, and RNTI
 masks and RNTI indices that change from one decoding to the next.
 
+Added cases
+-----------
+
+The cases in ``tests/extra/`` come from the same generator and are kept apart from the committed set,
+which stays as it is. Each one reaches logic that no earlier case could show at the ports:
+
+* ``third``: the odd bit of a size-2 node takes an LLR that its parent entry worked out before the even
+  decision. In ``dense`` the reported path wins by too much for an error of 2 in such an LLR to matter,
+  so the generator draws the noise of each of 16 AL 1 DCIs until the model's result moves when bit 1
+  of the magnitude of those LLRs is cleared for the third list entry. The first eight decodings of the
+  slot go to engines 0 to 7 in order, so every engine gets at least one.
+* ``bundle_rows``: with interleaver size 6 a candidate's first bundle can lie in rows 3 to 5 of its
+  column, where the demapper skips three to five bundles before it marks the first one. The committed
+  cases reach rows 0, 2 and 4 only, and their one candidate at row 4 carries no DCI.
+* ``copy_three``: repetition copy 3 of an AL 16 candidate always came with copies 0 to 2 at high SNR,
+  so an error in its descrambling was outvoted. Here ``y(0)`` to ``y(191)`` are sent on copy 3 alone
+  and the rest on copy 2 at low SNR, and the generator keeps only DCIs that the model loses when copy 3
+  is set to 0. The fourth decoding of the slot goes to engine 3.
+
 Runs
 ----
 
@@ -64,7 +83,9 @@ Cycles and times are for the whole run on the RTL, one thread. They come from a 
 sign-off tool on the working tree, which is not yet in the run records. With other jobs on the machine
 the twelve runs took 23.8 s together before ``regs`` and ``core_reset`` took in the runs of the register
 port's order and the LLR link's outstanding requests; the figures of those two come from run S20
-(twelfth pass). ``+test=port_order`` and ``+test=stray_return`` run those parts alone.
+(twelfth pass). ``+test=port_order`` and ``+test=stray_return`` run those parts alone. The rows of
+``interleaved`` and ``extremes`` come from the bench run that added the cases of ``tests/extra/``, in
+which the twelve runs took 19.1 s together.
 
 .. list-table::
    :header-rows: 1
@@ -81,12 +102,13 @@ port's order and the LLR link's outstanding requests; the figures of those two c
      - 3,494
      - 0.2
    * - ``+test=interleaved``
-     - cases ``interleaved``, ``overlap``, ``dense`` and ``fourth``. In ``fourth`` every decoding is a
-       noisy N = 512 DCI whose reported path was the fourth list entry at the end of a left 64-bit half
-       whose partial sums are used again higher up
-     - DR-2, DR-17
-     - 27,574
-     - 1.5
+     - cases ``interleaved``, ``overlap``, ``dense`` and ``fourth``, then ``third`` and ``bundle_rows``
+       from ``tests/extra/``. In ``fourth`` every decoding is a noisy N = 512 DCI whose reported path
+       was the fourth list entry at the end of a left 64-bit half whose partial sums are used again
+       higher up
+     - DR-2, DR-17; mutants 6 and 98 of S20
+     - 34,754
+     - 1.8
    * - ``+test=workload``
      - case ``workload`` with returns in 1 to 4 cycles and ``dci_ready`` high, prints the figures,
        then case ``dense_repetition`` with the same returns, so fills run ahead of the decodings
@@ -94,11 +116,12 @@ port's order and the LLR link's outstanding requests; the figures of those two c
      - 28,188
      - 1.5
    * - ``+test=extremes``
-     - cases ``extremes``, ``copies`` and ``overflow``, then the hashing sweep below. In ``copies`` each
-       AL 16 DCI is sent on one repetition copy alone (2, 1 or 0), with all other LLRs of the candidate 0
-     - DR-1, DR-3, DR-4, DR-21
-     - 60,480
-     - 4.6
+     - cases ``extremes``, ``copies``, ``copy_three`` (from ``tests/extra/``) and ``overflow``, then the
+       hashing sweep below. In ``copies`` each AL 16 DCI is sent on one repetition copy alone (2, 1 or
+       0), with all other LLRs of the candidate 0
+     - DR-1, DR-3, DR-4, DR-21; mutant 7 of S20
+     - 65,164
+     - 3.5
    * - ``+test=early_reject``
      - case ``early_reject``
      - DR-18
@@ -215,6 +238,18 @@ Line and branch coverage over all runs pass the 90% bars. The branches that rema
 Open points
 -----------
 
+* The top's mutant check on the working tree, with the added cases and not yet in the run records, drew
+  the same mutants as run S20 and catches 29 of 30 (97%, bar 85%) and 19 of 20 in control logic (95%,
+  bar 70%).
+  ``third``, ``bundle_rows`` and ``copy_three`` catch three of S20's five survivors (the odd-bit LLR
+  of list entry 2 in engine 1, the row skip of fill sequencer 0 and a Gold sequence step of copy 3 in
+  engine 3). The other two have no effect at the ports:
+
+  - ``frozen_set`` with ``walking`` stuck at 1 keeps reading the reliability ROM after the information
+    set is complete. Every mark waits for the done flag to be clear, a start clears the mask, the count
+    and the done flag, and the engine control reads the done flag only after a start.
+  - ``crc_check`` loses the reset of ``init_parity``. The register is loaded with 0 at every start and
+    read only while the CRC state initializes, which begins with a start.
 * The engine's mutant check, run on the working tree and not yet in the run records, catches 27 of 30
   mutants (90%, bar 85%) and 18 of 20 in control logic (90%, bar 70%) with the runs above. Case
   ``copies`` catches a Gold sequence jump bit of repetition copy 2 and case ``fourth`` a partial-sum

@@ -12,7 +12,8 @@ if __package__ in (None, ""):
 
 from model import registers as reg
 from model.coreset import candidate_addresses, coreset_addresses
-from model.decoder import CRC_FAILED, DETECTED, REJECT_CRC, REJECT_THRESHOLD, ListDecoder, decode
+from model.decoder import (CRC_FAILED, DETECTED, METRIC_LIMIT, REJECT_CRC, REJECT_THRESHOLD, ListDecoder, decode,
+                           f_function, g_function)
 from model.demapper import fill, recover
 from model.enumerator import enumerate_slot
 from model.polar import PUNCTURING, REPETITION, SHORTENING
@@ -20,6 +21,7 @@ from model.slot import run_slot
 from model.stimulus import constant_fill, modulate, noise_fill, transmit_bits
 
 CASES_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
+EXTRA_DIR = Path(__file__).resolve().parent.parent / "tests" / "extra"
 BUFFER_SIZE = 65536
 MODE_NAMES = {REPETITION: "rep", PUNCTURING: "punct", SHORTENING: "short"}
 OUTCOME_NAMES = {DETECTED: "detected", REJECT_CRC: "early_crc", REJECT_THRESHOLD: "threshold", CRC_FAILED: "crc_failed"}
@@ -97,14 +99,16 @@ class Case:
     # STIMULUS
 
     # want: None, "list" (list size 2 misses the DCI that list size 4 finds), "failed" (a path that
-    # failed a distributed CRC bit ends with a smaller metric than the reported one) or "fourth" (see
-    # holds_fourth); the noise is drawn again until the model shows that property. span keeps the DCI on
-    # e-positions first to end - 1 and sets every other LLR of the candidate to 0.
+    # failed a distributed CRC bit ends with a smaller metric than the reported one), "fourth" (see
+    # holds_fourth), "third" (see OddBitDecoder) or "copy3" (the DCI is lost when repetition copy 3 is
+    # set to 0); the noise is drawn again until the model shows that property. span keeps the DCI on
+    # e-positions first to end - 1 and sets every other LLR of the candidate to 0. faded (first, end,
+    # snr) sends e-positions first to end - 1 at another SNR.
     def send(self, carrier, space, level, m, size_index, rnti_index, snr=HIGH_SNR, payload=None, note="", want=None,
-             span=None):
+             span=None, faded=None):
         self.transmissions.append(dict(carrier=carrier, space=space, level=level, m=m, size_index=size_index,
                                        rnti_index=rnti_index, snr=snr, payload=payload, note=note, want=want,
-                                       span=span))
+                                       span=span, faded=faded))
 
     def expect(self, carrier, space, level, m, size_index, outcome, final_metric=None):
         self.expectations.append((carrier, space, level, m, size_index, outcome, final_metric))
@@ -150,6 +154,9 @@ class Case:
                     payload = self.rng.integers(0, 2, decoding.a).tolist()
                 bits = transmit_bits(payload, decoding.rnti[entry["rnti_index"]], decoding)
                 modulate(image, addresses, bits, self.rng, *entry["snr"])
+                if entry["faded"] is not None:
+                    first, end, snr = entry["faded"]
+                    modulate(image, addresses[first:end], bits[first:end], self.rng, *snr)
                 if entry["span"] is not None:
                     first, end = entry["span"]
                     constant_fill(image, addresses[:first] + addresses[end:], 0)
@@ -234,6 +241,14 @@ def shows(want, decoding, addresses, image, payload):
         return not short.detected or short.payload != payload
     if want == "fourth":
         return holds_fourth(decoder)
+    if want == "copy3":
+        cleared = image.copy()
+        constant_fill(cleared, addresses[3 * decoding.n:], 0)
+        other = decode(recover(decoding, fill(decoding, addresses), cleared), *arguments)
+        return not other.detected or other.payload != payload
+    if want == "third":
+        other = OddBitDecoder(*arguments, entry=2).run(d)
+        return (other.detected, other.rnti_index, other.payload) != (result.detected, result.rnti_index, payload)
     reported = min(path.metric for path in decoder.paths if not path.fail)
     return any(path.fail and path.metric < reported for path in decoder.paths)
 
@@ -248,6 +263,47 @@ def holds_fourth(decoder):
         if count and reported.ranks[count - 1] == decoder.list_size - 1:
             return True
     return False
+
+
+# The odd bit of a size-2 node takes g(a, b, 0) or g(a, b, 1), both worked out by the parent entry before
+# the even decision. This decoder clears bit 1 of the magnitude of g(a, b, 0) for the children of one
+# list entry, so a DCI whose result moves under it depends on those LLRs of that entry exactly.
+class OddBitDecoder(ListDecoder):
+    def __init__(self, *arguments, entry):
+        super().__init__(*arguments)
+        self.entry = entry
+        self.parents = None
+
+    def information_leaf(self, position):
+        candidates = sorted((min(METRIC_LIMIT, path.metric + self.penalty(path.alpha[1][0], value)), 2 * p + value)
+                            for p, path in enumerate(self.paths) for value in (0, 1))
+        self.parents = [index // 2 for _, index in candidates[:self.list_size]]
+        super().information_leaf(position)
+
+    def node(self, size, start):
+        if size != 2:
+            super().node(size, start)
+            return
+        for path in self.paths:
+            alpha = path.alpha[2]
+            path.alpha[1] = f_function(alpha[:1], alpha[1:])
+        self.parents = None
+        self.node(1, start)
+
+        parents = self.parents if self.parents is not None else range(len(self.paths))
+        for path, parent in zip(self.paths, parents):
+            alpha = path.alpha[2]
+            path.left[2] = path.beta[1].copy()
+            path.alpha[1] = g_function(alpha[:1], alpha[1:], path.left[2])
+            if parent == self.entry and path.left[2][0] == 0:
+                llr = int(path.alpha[1][0])
+                magnitude = abs(llr) & ~2
+                path.alpha[1] = np.array([magnitude if llr >= 0 else -magnitude], dtype=np.int32)
+        self.node(1, start + 1)
+
+        for path in self.paths:
+            right = path.beta[1]
+            path.beta[2] = np.concatenate([path.left[2] ^ right, right])
 
 
 def key(decoding):
@@ -517,8 +573,48 @@ def case_fourth():
     return case
 
 
+def case_bundle_rows():
+    # Interleaver size 6, with first bundles in every row of their column
+    case = Case("bundle_rows", seed=1212)
+    case.carrier(0, slot=17, rnti=[0x3D21, 0x0000, 0x0000, 0x0000])
+    case.coreset(0, 0, n_rb=36, duration=1, base=0x0400, n_id=311, interleaved=True, bundle=6, rows=6, shift=2)
+    case.coreset(0, 1, n_rb=24, duration=2, base=0x0A00, n_id=312, interleaved=True, bundle=2, rows=6, shift=5)
+    case.coreset(0, 2, n_rb=36, duration=3, base=0x1000, n_id=313, interleaved=True, bundle=3, rows=6, shift=7)
+    for s, (count, size) in enumerate(((6, 20), (8, 24), (8, 28))):
+        case.space(0, s, coreset=s, ue_specific=False, rnti_mask=0x1, counts=[count, 0, 0, 0, 0], sizes=[size, 0])
+        for m in range(count):
+            case.send(0, s, 1, m, 0, 0)
+    return case
+
+
+def case_copy_three():
+    # Positions y(0) to y(191) come from repetition copy 3 alone at high SNR and the rest from copy 2 at
+    # low SNR, so the decoding rests on copy 3
+    case = Case("copy_three", seed=1313)
+    for c in range(2):
+        case.carrier(c, slot=44 + c, rnti=[0x62A9 + 0x1111 * c, 0x0000, 0x0000, 0x0000])
+        case.coreset(c, 0, n_rb=96, duration=3, base=0x2000 * c, n_id=1500 + c)
+        case.space(c, 0, coreset=0, ue_specific=bool(c), rnti_mask=0x1, counts=[0, 0, 0, 0, 3], sizes=[100 + 20 * c, 0])
+        for m in range(3):
+            case.send(c, 0, 16, m, 0, 0, span=(1216, 1728), faded=(1216, 1536, (3.0, 8.0)), want="copy3",
+                      note="copy 3 at high SNR, the end of copy 2 at low SNR")
+    return case
+
+
+def case_third():
+    case = Case("third", seed=1414)
+    for c in range(2):
+        case.carrier(c, slot=30 + c, rnti=[0x1C3B + 0x2222 * c, 0x0000, 0x0000, 0x0000])
+        case.coreset(c, 0, n_rb=48, duration=1, base=0x0800 * c, n_id=70 + c)
+        case.space(c, 0, coreset=0, ue_specific=True, rnti_mask=0x1, counts=[8, 0, 0, 0, 0], sizes=[20, 0])
+        for m in range(8):
+            case.send(c, 0, 1, m, 0, 0, snr=(6.0, 8.0), want="third", note="rests on the third entry's odd-bit LLRs")
+    return case
+
+
 CASES = [case_basic, case_interleaved, case_workload, case_extremes, case_early_reject, case_rnti, case_overlap,
          case_overflow, case_dense, case_dense_repetition, case_copies, case_fourth]
+EXTRA_CASES = [case_bundle_rows, case_copy_three, case_third]
 
 
 # COMMANDS
@@ -551,23 +647,29 @@ def main():
     parser.add_argument("--list-size", type=int, default=4, help="with --summary, decode with this list size")
     parser.add_argument("--check", action="store_true", help="regenerate in a scratch folder and compare")
     parser.add_argument("--out", type=Path, default=CASES_DIR)
+    parser.add_argument("--extra-out", type=Path, default=EXTRA_DIR, help="folder of the cases that the bench adds")
+    parser.add_argument("--case", action="append", help="generate only this case (repeatable)")
     arguments = parser.parse_args()
 
     if arguments.summary:
         return summarize(arguments.out / arguments.summary, arguments.trace, arguments.list_size)
 
-    target = Path(tempfile.mkdtemp()) if arguments.check else arguments.out
+    scratch = Path(tempfile.mkdtemp()) if arguments.check else None
     status = 0
-    for make in CASES:
-        case = make()
-        case.build()
-        case.write(target / case.name)
-        print(outcome_totals(case.outcomes, case.overflow).replace("decodings", "decodings in " + case.name, 1))
-        if arguments.check:
-            for name in ("llr.hex", "regs.hex", "expect.hex", "decodings.txt", "fills.txt", "config.txt"):
-                if not filecmp.cmp(target / case.name / name, arguments.out / case.name / name, shallow=False):
-                    print("  %s differs from the committed file" % name)
-                    status = 1
+    for makers, folder, label in ((CASES, arguments.out, "cases"), (EXTRA_CASES, arguments.extra_out, "extra")):
+        target = scratch / label if scratch else folder
+        for make in makers:
+            case = make()
+            if arguments.case and case.name not in arguments.case:
+                continue
+            case.build()
+            case.write(target / case.name)
+            print(outcome_totals(case.outcomes, case.overflow).replace("decodings", "decodings in " + case.name, 1))
+            if arguments.check:
+                for name in ("llr.hex", "regs.hex", "expect.hex", "decodings.txt", "fills.txt", "config.txt"):
+                    if not filecmp.cmp(target / case.name / name, folder / case.name / name, shallow=False):
+                        print("  %s differs from the committed file" % name)
+                        status = 1
     return status
 
 

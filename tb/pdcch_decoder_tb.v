@@ -138,6 +138,7 @@ module pdcch_decoder_tb;
 
   string  test_name;
   string  case_root;
+  string  extra_root;                      // cases that the bench adds to the generated set
   integer seed;
   integer axi_phase;
   integer watchdog_cycles = 150000;
@@ -1344,6 +1345,16 @@ module pdcch_decoder_tb;
     end
   endtask
 
+  task automatic play_extra(input string name);
+    string root;
+    begin
+      root = case_root;
+      case_root = extra_root;
+      play_case(name);
+      case_root = root;
+    end
+  endtask
+
   // TESTS
 
   task automatic test_workload;
@@ -2155,6 +2166,9 @@ module pdcch_decoder_tb;
     if (!$value$plusargs("cases=%s", case_root)) begin
       case_root = "tests/cases";
     end
+    if (!$value$plusargs("extra=%s", extra_root)) begin
+      extra_root = "tests/extra";
+    end
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
@@ -2205,11 +2219,14 @@ module pdcch_decoder_tb;
       play_case("overlap");
       play_case("dense");
       play_case("fourth");
+      play_extra("third");
+      play_extra("bundle_rows");
     end else if (test_name == "workload") begin
       test_workload;
     end else if (test_name == "extremes") begin
       play_case("extremes");
       play_case("copies");
+      play_extra("copy_three");
       play_case("overflow");
       test_hashing;
     end else if (test_name == "early_reject") begin

@@ -231,6 +231,6 @@ Other targets:
     make signoff RELEASE=1       # as make signoff, with sign-off's release bars and the record compared
     make report-register_file_lead  # engine register files' clock lead on sign-off's routed engine
     make pictures                # layout pictures of both levels under runs/
-    python3 model/gen_cases.py   # regenerate tests/cases from the model
+    python3 model/gen_cases.py   # regenerate tests/cases and tests/extra from the model
 
 `build/` holds every result and is not committed.

@@ -238,9 +238,8 @@ Line and branch coverage over all runs pass the 90% bars. The branches that rema
 Open points
 -----------
 
-* The top's mutant check on the working tree, with the added cases and not yet in the run records, drew
-  the same mutants as run S20 and catches 29 of 30 (97%, bar 85%) and 19 of 20 in control logic (95%,
-  bar 70%).
+* The top's mutant check in run S22 (twelfth pass), with the added cases, drew the same mutants as run
+  S20 and catches 29 of 30 (97%, bar 85%) and 19 of 20 in control logic (95%, bar 70%).
   ``third``, ``bundle_rows`` and ``copy_three`` catch three of S20's five survivors (the odd-bit LLR
   of list entry 2 in engine 1, the row skip of fill sequencer 0 and a Gold sequence step of copy 3 in
   engine 3). The other two have no effect at the ports:

@@ -520,7 +520,58 @@ clock tree. A dash means the stage did not produce the figure.
      - 0 (M3 21%)
      - see the run record
      - taps 325.2 to 325.6 ps, engine flops 585.2 ps on placement parasitics; pin access passes
+   * - S20
+     - pdcch_decoder
+     - ``--only lock,design,bench,coverage,mutants`` on the mended RTL with the new tests
+     - 59b289b
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - all pass (a first try with 14 bench runs failed ``design``); mutants 27 of 30 and 18 of 20
+   * - E13
+     - polar_engine
+     - RTL to GDS again from an empty build folder (E12's inputs)
+     - 313805d
+     - +14.3 (flow, base)
+     - 0
+     - \-
+     - 0
+     - 0 after detailed routing and after the ECO
+     - equal to E12 by sign-off's figures (S21)
+   * - S21
+     - polar_engine
+     - ``make polar_engine-signoff NUM_CORES=5`` on E13
+     - 59b289b
+     - +15.3
+     - 0
+     - +6.8 (FF)
+     - \-
+     - 0 beyond stock rules
+     - **SIGNOFF PASS, 28 checks**; the 14 recorded figures equal S19's
+   * - S22
+     - pdcch_decoder
+     - ``--only lock,design,bench,coverage,mutants`` with the cases of ``tests/extra``
+     - 327d0bd
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - all pass; mutants 29 of 30 and 19 of 20 (S20's draw)
+   * - T14
+     - pdcch_decoder
+     - synthesis to detailed routing on E13 with the mended RTL, ECO rounds 0 to 3; stopped before the last ECO round
+     - 59b289b
+     - -3.9 at global routing, -29.6 at finish, +16.9 after the ECO's setup round (flow)
+     - -128 at finish
+     - 835 + 82 + 61 buffers
+     - 0 (M3 21%)
+     - 24 after 64 iterations, at the R180 engines' ``clk`` and ``rst_n`` pins
+     - 30,078 cells synthesized; taps 325.2 to 325.6 ps, engine flops 585.2 ps
 
 Records: ``engine_first_synthesis.rst`` (E1 to E5), ``top_first_placement.rst`` (T1, T2), ``mutants_first.rst`` (M1),
 ``mutants_second.rst`` (M2), ``engine_first_route.rst`` (E6, S1), ``top_first_route.rst`` (T3, T4),
-``second_pass.rst`` (E8, S4, T5), ``third_pass.rst`` (E9, S5, S6, T5 trials, T6), ``fourth_pass.rst`` (T7, S7, T8), ``fifth_pass.rst`` (S8, T9, T10), ``sixth_pass.rst`` (T11, S9, T11 final), ``seventh_pass.rst`` (S10, S11, flat timing), ``eighth_pass.rst`` (S12, drc draws), ``ninth_pass.rst`` (S13, S14, H1, S15, H2, margins, drc draws), ``tenth_pass.rst`` (S16, E10, S17, T12: clock gating), ``eleventh_pass.rst`` (pin access, register names, outline; E11, E12, S18, S19, T13).
+``second_pass.rst`` (E8, S4, T5), ``third_pass.rst`` (E9, S5, S6, T5 trials, T6), ``fourth_pass.rst`` (T7, S7, T8), ``fifth_pass.rst`` (S8, T9, T10), ``sixth_pass.rst`` (T11, S9, T11 final), ``seventh_pass.rst`` (S10, S11, flat timing), ``eighth_pass.rst`` (S12, drc draws), ``ninth_pass.rst`` (S13, S14, H1, S15, H2, margins, drc draws), ``tenth_pass.rst`` (S16, E10, S17, T12: clock gating), ``eleventh_pass.rst`` (pin access, register names, outline; E11, E12, S18, S19, T13), ``twelfth_pass.rst``
+(register port order, LLR return matching; S20, E13, S21, S22, T14, pin trial).

@@ -11,10 +11,12 @@ placed eight times, with one 128x64 channel buffer and four 64x64 path memories 
 ![Routed top (T11 variant final, signed off in S11): the H-tree in red, the register trees in orange and the top's own cells in grey, over the eight engine outlines](runs/pdcch_decoder_route.png)
 
 Release 1.1 is in progress: the engine gates its register files' clocks and ten register groups
-(`doc/plan.rst`, clock gating in the engine). The gated engine, rebuilt from RTL on an outline derived
-again for 53% (E12), is signed off: SIGNOFF PASS, 28 checks, 22.0 mW against 48.4 mW in release 1.0
-(S19). The top is being rebuilt on it (T13, through global routing); until its sign-off, the top's figures, the hand-off and the
-integration notes are those of release 1.0. See Release 1.1 below.
+(`doc/plan.rst`, clock gating in the engine), and the top's register port and LLR return queue follow
+the interface specification's rules for the order of accepted writes and for outstanding requests (RTL
+at ae989e5). The gated engine, rebuilt from RTL on an outline derived again for 53% (E12, and again from
+an empty build folder as E13), is signed off: SIGNOFF PASS, 28 checks, 22.0 mW against 48.4 mW in release
+1.0 (S19, S21). The top is being rebuilt on it with the mended RTL (T14); until its sign-off, the top's
+figures, the hand-off and the integration notes are those of release 1.0. See Release 1.1 below.
 
 Release 1.0 (commit 7bbb5a3): both levels rebuilt from RTL in a clean clone with an empty build folder
 and signed off with sign-off's release bars (run S15): SIGNOFF PASS for the engine (29 checks) and the
@@ -64,7 +66,9 @@ Runs are listed in [runs/runs.rst](runs/runs.rst), each with its record. Picture
 Closed: the specification (`doc/interface.rst`, `doc/plan.rst`), the design review table
 (`doc/design_review.rst`), the bit-accurate reference model (`model/`) and its generated cases, the RTL
 of both levels, frozen at b79fa31 (see the plan's section on the RTL freeze; later RTL changes name their
-reason: fdfdf04 restructures the DCI collector's beat choice and counters after T4's timing report), the
+reason: fdfdf04 restructures the DCI collector's beat choice and counters after T4's timing report, the
+engine's clock gating is release 1.1's change, and ae989e5 mends the register port's order of accepted
+writes and the LLR return queue's count of outstanding requests, which broke the interface specification), the
 self-checking testbench with all twelve runs passing, constraints for both modes at both levels, the
 engine from RTL to GDS with its ECO stage and signed off (S6, S8), the top from synthesis (T11) through
 its ECO and repair stage to GDS and signed off (S11), `make signoff` in a clean checkout (S12), the
@@ -88,22 +92,32 @@ Open, each with its reason:
   barred cells out (E12, S19, no HB4xp67); the top's sign-off on that engine is still to come.
 - The gated engine's own clock skew is 29.2 ps against the 25 ps share that the plan gives it (S19;
   the specification's budget is 100 ps across both levels), and its hold at FF is +6.8 ps.
-- T13's setup at global routing is +2.2 ps at SS on release 1.0's thin path (`dci_ready` into the DCI
-  collector's counter); release 1.0 signed off at +8.3 ps. If the routed top keeps less than 1.0 did,
-  the fix that the S11 paths justify (runs/ninth_pass.rst) is to be taken in.
-- Release 1.1 is not complete: the top is through global routing on the signed-off engine (T13); its
-  detailed routing was stopped after iteration 6 (31 violations) to end the session, so it is not yet
-  routed, through its ECO or signed off, and the block's power target (at most 220 mW, 395.5 mW in release 1.0),
-  the top's outline, timing and layout checks, the hand-off (now with one resolved SDC per mode and
-  corner, not yet built) and the integration notes for release 1.1 are open. The engine's figures are
-  in the Release 1.1 section.
+- T14's setup at global routing is -3.9 ps at SS on release 1.0's thin path (`dci_ready` into the DCI
+  collector's counter; T13: +2.2 ps); release 1.0 signed off at +8.3 ps after the ECO's setup round. If
+  the routed top keeps less than 1.0 did, the fix that the S11 paths justify (runs/ninth_pass.rst) is to
+  be taken in.
+- The top's detailed routing on the E12/E13 engine does not converge: in T14, as in T13, 25 markers (29
+  in the report after iteration 5) stay from the sixth iteration on, all on M6 at the `clk` and `rst_n`
+  pins of the four engines placed at R180 (Metal Spacing between the two nets' pins, 32 nm apart, and
+  Rect Only at the pins' outer ends). Release 1.0's engine outline routed clean (T11). A trial that
+  routes only those pins (`scripts/pin_trial.tcl`) shows the same markers whether the R180 column is
+  moved by +24 or -48 nm or M5, M6 and M7 are kept out of the pins' outer ends; the cause and the fix
+  are open (runs/twelfth_pass.rst), and the top needs routing again once they are found. The scripted
+  ECO stages hold no patch tied to an earlier layout and run as they are on the next one.
+- Release 1.1 is not complete: the top with the mended RTL (T14) is through global routing on the
+  signed-off engine, and its detailed routing is not clean (above), so it is not yet through its ECO or
+  signed off, and the block's power target (at most 220 mW, 395.5 mW in release 1.0), the top's outline,
+  timing and layout checks, the hand-off (now with one resolved SDC per mode and corner, not yet built)
+  and the integration notes for release 1.1 are open. The engine's figures are in the Release 1.1
+  section.
 - The engine's placement check (`make polar_engine-check`, run in CI) reads 50.0% utilization on E12's
-  outline (50.014% on E12's placement), at the lower edge of its 53 +- 3 window: the outline is sized for
+  outline (50.014% on E12's placement, and on E13's, which equals it), at the lower edge of its 53 +- 3 window: the outline is sized for
   53.5% after hold repair, and the final database reads 53.3% (S19). A placement that comes out 2 um2
   smaller fails it.
 - Sign-off's drc sample on the E12 engine: S19's own draw and the draws with `--seed 1` to `10` all pass
-  with no marker beyond the stock rules and cover 139 of the engine's 180 windows; the other 41 have not
-  been checked on the release-1.1 engine, and no top draw has been made on release 1.1.
+  with no marker beyond the stock rules and cover 139 of the engine's 180 windows. On E13 (equal to E12),
+  S21's draw and seeds 1 to 8 and 11 to 23 all pass and cover 149; the other 31 have not been checked
+  on the release-1.1 engine, and no top draw has been made on release 1.1.
 - In release 1.1 the engine's setup ECO repairs by sizing and pin swaps alone, because rebuffering
   stopped with RSZ-0074 on a scan-enable net whose global route reached 1 of its 83 pins (E10). The
   cause of the missing route was not found.
@@ -132,7 +146,7 @@ Open, each with its reason:
 The change, its measurements and its review are in the plan's section on clock gating and in the design
 review (DR-22 to DR-27); the runs are in runs/tenth_pass.rst and runs/eleventh_pass.rst.
 
-| figure | release 1.0 (S16, a rebuild at fb80757) | E10 (S17) | E12 (S19, signed off) |
+| figure | release 1.0 (S16, a rebuild at fb80757) | E10 (S17) | E12 (S19, signed off; E13 and S21 equal) |
 |---|---|---|---|
 | engine power at SS, workload run | 48.39 mW | 21.94 mW | 22.03 mW (goal at most 26 mW) |
 | by group: macro, clock, sequential, combinational | 33.76, 6.42, 5.90, 2.32 mW | 12.00, 4.36, 3.61, 1.97 mW | 12.00, 4.40, 3.60, 2.03 mW |
@@ -150,12 +164,16 @@ E12 is the engine that the top of release 1.1 is built on. Against E10 it keeps 
 in synthesis, sits on an outline derived again from E10's final area, and keeps the tracks over its pins
 free for the top (ECO pin keep-outs), which removed T12's DRT-0073.
 
-What has run for release 1.1: the locked bench at both levels (all twelve runs pass, cycles unchanged),
+What has run for release 1.1: the bench at both levels (all twelve runs pass, cycles unchanged; the top's
+runs `regs` and `core_reset` hold the tests of the register port's order and the LLR link's outstanding
+requests, and three generated cases in `tests/extra` catch three of S20's five surviving mutants, S22),
 `make check-gate_equivalence` (every register, output and register-file input proved equal to release
 1.0 with the gates taken as enables), the four-state check, coverage and mutants at both levels (with
-S19: 99.79% of lines, 99.17% of branches, mutants 26 of 30 and 18 of 20), the engine to GDS (E12) and
-its sign-off (S19), and the top to global routing on it (T13). What has not: the top's detailed
-routing, ECO and sign-off, the block's power, the layout checks across both levels, the hand-off and the release run.
+S19: 99.79% of lines, 99.17% of branches, mutants 26 of 30 and 18 of 20; the top with S22: 29 of 30
+and 19 of 20), the engine to GDS (E12, again as E13 from an empty build folder) and its sign-off (S19,
+S21 with equal figures), and the top with the mended RTL through global routing and a detailed routing
+that leaves 25 markers (T14). What has not: a clean top route, the top's ECO and sign-off, the block's
+power, the layout checks across both levels, the hand-off and the release run.
 
 ## Release 1.0
 

@@ -171,14 +171,21 @@ Trials on ``u_engine_0`` (ten detailed iterations each; the markers named are th
      - the same shapes, now with end-of-line markers against the obstructions: the router keeps its
        access at the pins' outer ends whatever lies there
 
+The wires of the last trial show the two accesses. At ``u_engine_7`` (R0) the H-tree tap stays outside
+the engine on M4 and M5, crosses into it on a free M6 track 0.38 um above the pin, and drops on M7 to a
+via 0.22 um inside the pin. At ``u_engine_0`` (R180) it runs on M4 at y 83.34 um to x 184.38 um, 12 nm
+inside the outline and through the obstructions of the trial, and stacks V4 and V5 there onto the pin's
+upper edge, so the M6 enclosure of that via stands past the pin's end and edge.
+
 So the top's router takes the same access point at the outer end of each R180 engine's ``clk`` and
 ``rst_n`` pins in every trial, and its shapes there break Rect Only (M6 is a rectangles-only layer in the
 kit) and the spacing across the 32 nm between the two pins. What differs from the R0 engines, which it
 reaches by a via from M7 well inside the pin, and from T11, which routed clean with the same pin
 geometry on the older outline, was not found. Next: read the access points that pin access computes for
-each engine class (R0 and R180) and the ones it computed on T11's abstract, then mend the pin geometry
-(for example ``rst_n`` further from ``clk``, which means the engine again) or the top's access to it,
-proved by this trial before the top is routed again.
+each engine class (R0 and R180) and the ones it computed on T11's abstract, then mend the abstract's
+opening on M4 and M5 at the pins' outer ends (engine views only), the pin geometry (for example
+``rst_n`` further from ``clk``, which means the engine again) or the top's access to it, proved by this
+trial before the top is routed again.
 
 The trials ran earlier forms of ``scripts/pin_trial.tcl`` (a flow step of the top, see its first
 lines) on T14's ``5_1_grt.odb``; the committed form was run once with the last trial's settings and

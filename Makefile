@@ -268,6 +268,8 @@ $(TOP_FINAL_RESULTS)/6_final.odb $(TOP_FINAL_RESULTS)/6_final.gds &: $(TOP_ECO_R
 	done
 	$(TOP) FLOW_VARIANT=$(TOP_FINAL_VARIANT) do-6_report
 	$(MAKE) pdcch_decoder-final-setup
+	$(TOP) FLOW_VARIANT=$(TOP_FINAL_VARIANT) do-6_report
+	$(MAKE) pdcch_decoder-final-reconnect
 	$(TOP) FLOW_VARIANT=$(TOP_FINAL_VARIANT) do-6_report do-gds
 
 # Setup at SS in func on the routed and extracted result of the rounds above, routing only the nets it
@@ -284,6 +286,27 @@ pdcch_decoder-final-setup:
 	    RUN_LOG_NAME_STEM=6_0_final_2_$$try CORNERS=slow ECO_MODE=func ECO_STEPS="setup" \
 	    ECO_CLEAR_FILE=$(CURDIR)/$(TOP_FINAL_CLEAR_SETUP) && break; \
 	  test $$try -lt 3 && grep -q FLW-0984 $(TOP_FINAL_LOGS)/6_0_final_2_$$try.log || exit 1; \
+	done
+
+# The setup round's pin swaps drop the parasitics of the nets they swap, so it saw T15's path from
+# u_candidate_enumerator.carrier[0] as met (+15.5 ps) where its routed result reads -15.3 ps at SS: the
+# NAND2 _32030_ hangs at the far end of the 63-load net of place8932, 86 ps of wire from it, while
+# place8946, the buffer before place8932, already reaches 7 um from it. Its input moves to the net of
+# place8946 (flow/lib/eco.tcl, step reconnect, which stops unless only buffers lie between), and only
+# the two nets are routed again on the first try.
+TOP_FINAL_RECONNECT = _32030_/B place8946/Y
+TOP_FINAL_CLEAR_RECONNECT = $(TOP_FINAL_RESULTS)/6_0_final_reconnect.clear
+.PHONY: pdcch_decoder-final-reconnect
+pdcch_decoder-final-reconnect:
+	rm -f $(TOP_FINAL_CLEAR_RECONNECT)
+	for try in 1 2 3; do \
+	  $(TOP) FLOW_VARIANT=$(TOP_FINAL_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl \
+	    ECO_SOURCE_DIR=$(CURDIR)/$(TOP_FINAL_RESULTS) ECO_SDC=$(CURDIR)/constraints/pdcch_decoder.sdc \
+	    ECO_MAX_TRANSITION=300 ECO_LOCK=1 ECO_DONT_USE=1 \
+	    RUN_LOG_NAME_STEM=6_0_final_3_$$try CORNERS=slow ECO_MODE=func ECO_STEPS="reconnect" \
+	    ECO_RECONNECT="$(TOP_FINAL_RECONNECT)" ECO_SKIP_PIN_SPLITS=$$(test $$try = 1 && echo 1 || echo 0) \
+	    ECO_CLEAR_FILE=$(CURDIR)/$(TOP_FINAL_CLEAR_RECONNECT) && break; \
+	  test $$try -lt 3 && grep -q FLW-0984 $(TOP_FINAL_LOGS)/6_0_final_3_$$try.log || exit 1; \
 	done
 
 pdcch_decoder-eco-final: $(TOP_FINAL_RESULTS)/6_final.odb

@@ -178,6 +178,58 @@ proc eco_remove_keepouts {} {
 global_route -start_incremental
 
 # EDITS
+# ECO_RECONNECT lists pairs SINK DRIVER of instance pins (INSTANCE/PIN): the sink pin leaves its net for
+# the driver's net. The step stops with FLW-976, before any edit, unless the sink's net is driven from
+# the driver's net through non-inverting buffers alone (so the logic stays the same), and its report
+# times the edited nets without wires (their extracted parasitics no longer apply). It serves a sink at
+# the far end of a buffered fanout net that a buffer before it already passes close by: the setup round
+# can only size such a path, and its pin swaps drop the swapped nets' parasitics, so that it sees them
+# as met while the routed result misses.
+if {"reconnect" in $::env(ECO_STEPS)} {
+  set moves {}
+  foreach {sink driver} $::env(ECO_RECONNECT) {
+    set ends {}
+    foreach name [list $sink $driver] {
+      if {![regexp {^(.+)/([^/]+)$} $name -> inst_name pin_name] || [set inst [$block findInst $inst_name]] eq "NULL" || \
+          [set iterm [$inst findITerm $pin_name]] eq "NULL" || [$iterm getNet] eq "NULL"} {
+        utl::error FLW 976 "reconnect: no connected pin $name in the database"
+      }
+      lappend ends $iterm
+    }
+    lassign $ends sink_iterm driver_iterm
+    if {![$driver_iterm isOutputSignal]} {
+      utl::error FLW 976 "reconnect: $driver is not an output"
+    }
+    # walk back from the sink's net through buffers to the driver's net
+    set net [$sink_iterm getNet]
+    set chain {}
+    while {$net ne [$driver_iterm getNet]} {
+      set source NULL
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set source $iterm
+        }
+      }
+      if {$source eq "NULL" || [llength $chain] >= 8 || \
+          ![regexp {^(BUFx|HB)} [[[$source getInst] getMaster] getName]]} {
+        utl::error FLW 976 "reconnect: $sink is not driven from the net of $driver through buffers alone"
+      }
+      lappend chain [[$source getInst] getName]
+      set net [[[$source getInst] findITerm A] getNet]
+    }
+    if {[llength $chain] == 0} {
+      utl::error FLW 976 "reconnect: $sink is already on the net of $driver"
+    }
+    lappend moves $sink_iterm [$driver_iterm getNet] "$sink from [[$sink_iterm getNet] getName] (behind [join $chain {, }]) to [[$driver_iterm getNet] getName]"
+  }
+  foreach {sink_iterm net text} $moves {
+    $sink_iterm disconnect
+    $sink_iterm connect $net
+    utl::info FLW 975 "reconnected $text"
+  }
+  report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end
+}
+
 # Each output port that meets logic directly gets a buffer beside its pin
 if {"ports" in $::env(ECO_STEPS)} {
   set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
@@ -295,7 +347,9 @@ foreach name [eco_nets_near $block $boxes 1] {
 # the pin's access points. The scan flops' SE and SI pins are such shapes (SE is an M2 bar 1 um long), and
 # the three pins at which DRT-1231 has stopped the engine's ECO (E8, and two tries of a trial on the
 # release-1.0 base database) are all found this way. With ECO_CLEAR_FILE such nets lose their wires too.
-if {[env_var_exists_and_non_empty ECO_CLEAR_FILE]} {
+# ECO_SKIP_PIN_SPLITS = 1 leaves them routed, for a round that routes a few nets on its first try.
+if {[env_var_exists_and_non_empty ECO_CLEAR_FILE] && \
+    !([env_var_exists_and_non_empty ECO_SKIP_PIN_SPLITS] && $::env(ECO_SKIP_PIN_SPLITS))} {
   set layer [[ord::get_db_tech] findLayer $::env(MIN_ROUTING_LAYER)]
   set gcells [$block getGCellGrid]
   if {$gcells eq "NULL"} {

@@ -331,23 +331,31 @@ One corner a session, because with both loaded the AXI clock takes the slow corn
 fast one; one mode a session, because each mode is its own SDC. Sign-off, the hand-off views and the
 layout checks read this variant.
 
+eco-final
+---------
+
+Rounds on the ECO's routed database and its extracted parasitics route only the nets they touch (``make
+pdcch_decoder-eco-final``, flow variant ``final``), since routing every net again moves the tree's
+arrivals:
+
+#. SS, func: transition, without routing;
+#. FF, scan shift: hold with ``scan_en`` free, then the touched nets are routed;
+#. SS, func: setup to the 15 ps margin, then the touched nets are routed (``make
+   pdcch_decoder-final-setup``);
+#. the reconnect step (``make pdcch_decoder-final-reconnect``): the NAND2 ``_32030_`` of the candidate
+   enumerator takes its input from ``place8946`` instead of the 63-load buffer ``place8932`` behind it,
+   whose wire to it cost 86 ps at SS. The setup round could only size this path, and after two pin swaps it
+   reported the path as met while the routed result read -15.3 ps (run T16); the swapped nets were
+   most likely timed without their wires. The step stops with FLW-976 unless only buffers lie between the two nets.
+
+A routing round that stops with DRT-1231 is run again from its source database, up to three times, with
+the nets around the cells that the router named routed again too. Each routing round also routes again
+every net with a wire along a pin shape across a gcell boundary, except in the reconnect step's first
+try. The flow's own final report loads every corner in one session and is not used for the top's timing.
+On T16 it reads -14.67 ps at SS on a path launched by the AXI clock, which sign-off and a session with
+the slow corner alone time as met; the cause was not traced.
+
 Open points
 -----------
 
-* T7 (the ECO without barred cells) was routed clean and signed off once (S7: FAIL on setup,
-  transition, capacitance, static drop and drc; structure and grid since fixed in the configuration).
-  T8 (barred cells, round 0 on estimates) routed clean; a trial timing run reads setup +3.2 ps, hold
-  -2.3 ps (2 endpoints, FF scan shift) and 1.2 ns of transition at 8 scan-out buffer inputs, whose
-  480 um wires round 0 did not repair. No whole sign-off, hand-off views or layout checks on T8 yet.
-* Static drop 7.23% (VDD) and 8.07% (VSS) in S7 against 2.5%: the grid is now denser (see Power grid),
-  1.66% and 1.93% by PDNSim on T9, not yet judged by sign-off. S7's drc markers (the engines' register-file
-  vias and the cuts at their edge pins) are fixed; T9 routed with 19 markers at the ``engine_id`` pins,
-  whose cause in the abstract is fixed but not yet tried in a full route.
-* The routed H-tree's taps spread 15.1 ps at SS in T7 (limit 15; 0.3 ps at placement), and the skew
-  over all flops of both levels is 202.3 ps (limit 100). With the balanced tree and the trunk guides, T10
-  (routed in a capped trial of 8 iterations) reads 40.5 ps of skew and 7.8 ps of tap spread on OpenRCX
-  parasitics; the layout check has not run on it.
-* The top's own cell count is above the plan's 30,000 after placement (30,392 in T5); sign-off's size
-  limit is 45,000.
-* The tap arrival is 75 ps above the plan's 250 ps, which the engine's 213 ps keeps within the 595 ps
-  limit.
+The open points of the top's flow, with their figures, are listed in the README's status section.

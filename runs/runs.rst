@@ -590,9 +590,40 @@ clock tree. A dash means the stage did not produce the figure.
      - \-
      - 0 in 357 windows
      - **SIGNOFF FAIL** on ``slack`` alone (28 checks pass); 184.62 mW, IR 0.82%; figures not kept in ``runs/signoff.csv``
+   * - T16
+     - pdcch_decoder
+     - T15's final database through eco-final's setup round (2 resizes, 2 pin swaps, 401 nets routed again) and the reconnect step (``_32030_/B`` to the net of ``place8946``, 2 nets routed again)
+     - 52f4d1f
+     - +15.5 before routing and -15.3 after it (setup round); +7.3 after the reconnect step (slow-corner session)
+     - \-
+     - unchanged
+     - \-
+     - 0 after each round (7 and 5 iterations)
+     - the flow's multi-corner final report reads -14.67 on a path that sign-off passes
+   * - S24
+     - pdcch_decoder
+     - ``make pdcch_decoder-signoff NUM_CORES=14`` on T16
+     - 52f4d1f
+     - +7.3 (SS, func, ``dci_ready``)
+     - 0
+     - +8.5 (FF)
+     - \-
+     - 0 in 357 windows
+     - **SIGNOFF PASS**, 29 checks; 184.62 mW, IR 0.82% and 0.80%, skew 37.7 ps; figures kept in ``runs/signoff.csv``
+   * - H3
+     - both
+     - ``make handoff HANDOFF_SIGNOFF_RUN=S24``
+     - 52f4d1f
+     - +7.3 (hand-off SDC per corner, fresh OpenSTA)
+     - 0
+     - +8.5 (FF)
+     - \-
+     - \-
+     - 44 files; reproduction with no difference from S24; flat check +7.3 and +6.4; worst hops +86.6 (setup) and +24.3 (hold)
 
 Records: ``engine_first_synthesis.rst`` (E1 to E5), ``top_first_placement.rst`` (T1, T2), ``mutants_first.rst`` (M1),
 ``mutants_second.rst`` (M2), ``engine_first_route.rst`` (E6, S1), ``top_first_route.rst`` (T3, T4),
 ``second_pass.rst`` (E8, S4, T5), ``third_pass.rst`` (E9, S5, S6, T5 trials, T6), ``fourth_pass.rst`` (T7, S7, T8), ``fifth_pass.rst`` (S8, T9, T10), ``sixth_pass.rst`` (T11, S9, T11 final), ``seventh_pass.rst`` (S10, S11, flat timing), ``eighth_pass.rst`` (S12, drc draws), ``ninth_pass.rst`` (S13, S14, H1, S15, H2, margins, drc draws), ``tenth_pass.rst`` (S16, E10, S17, T12: clock gating), ``eleventh_pass.rst`` (pin access, register names, outline; E11, E12, S18, S19, T13), ``twelfth_pass.rst``
 (register port order, LLR return matching; S20, E13, S21, S22, T14, pin trial), ``thirteenth_pass.rst``
-(the engines' clock and reset pins; T15, S23, the setup round, engine drc draws).
+(the engines' clock and reset pins; T15, S23, the setup round, engine drc draws), ``fourteenth_pass.rst``
+(setup on the routed top; T16, S24, layout checks, H3, engine drc draws).

@@ -1,19 +1,19 @@
 name,figure,value
 pdcch_decoder,bench_decode_cycles,1624
 pdcch_decoder,bench_slot_cycles,14491
-pdcch_decoder,cell_area_um2,5113.67
-pdcch_decoder,core_area_um2,178623
-pdcch_decoder,die_area_um2,180591
+pdcch_decoder,cell_area_um2,5155.9
+pdcch_decoder,core_area_um2,174155
+pdcch_decoder,die_area_um2,176034
 pdcch_decoder,excepted_endpoints,8
 pdcch_decoder,exceptions,5
-pdcch_decoder,hold_slack_ns,0.004952
+pdcch_decoder,hold_slack_ns,0.008515
 pdcch_decoder,max_delays_ns,1
 pdcch_decoder,period_ns,1.01725
-pdcch_decoder,power_mw,395.459
-pdcch_decoder,setup_slack_ns,0.008294
-pdcch_decoder,synth_cells,29943
-pdcch_decoder,timed_endpoints,27808
-pdcch_decoder,wire_length_um,387991
+pdcch_decoder,power_mw,184.622
+pdcch_decoder,setup_slack_ns,0.007276
+pdcch_decoder,synth_cells,30070
+pdcch_decoder,timed_endpoints,27784
+pdcch_decoder,wire_length_um,387154
 polar_engine,bench_decode_cycles,1624
 polar_engine,bench_slot_cycles,14491
 polar_engine,cell_area_um2,7026.95

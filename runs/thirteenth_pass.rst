@@ -106,7 +106,7 @@ antenna, rebuilt, faults and record do not apply. Excerpt: ``runs/excerpts/pdcch
   ps at TT, +193.5 ps at FF, +3.9 ns in scan shift).
 * ``drc``: no marker on the 357 of the die's 1,782 windows that its draw checked (852,524 markers in the
   19 rules that stock blocks break); ``routing``: 0 router violations, 387,155 um of wire.
-* ``power``: 184.62 mW at SS on the workload run (the specification's 220 mW; release 1.0: 395.5 mW),
+* ``power``: 184.62 mW at SS on the workload run (the design plan's target 220 mW; release 1.0: 395.5 mW),
   of which the eight engines' macros 176.26 mW at their own 22.03 mW each; ``ir``: 0.82% on VDD and
   0.80% on VSS (release 1.0: 1.65% and 1.92%) with the VSS strap opened at the four east engines.
 * ``clocks``: latency 504 ps, skew 36.9 ps, port skew 20.1 ps, clock slew 30.1 ps.

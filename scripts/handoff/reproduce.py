@@ -63,11 +63,10 @@ with ThreadPoolExecutor(max_workers=2) as pool:
     results = list(pool.map(session, SCENARIOS))
 
 lines = [f"Worst slack of a fresh OpenSTA session on the hand-off views against the top's sign-off ({args.run}), in ps.",
-         "Each session reads the top's netlist and parasitics, its resolved SDC of the mode, the engine's Liberty view",
-         "of the corner and the ASAP7 libraries, whose clock gates are read without the condition on their",
-         "CLK-to-GCLK arcs, as sign-off reads them. The SDC's port delays count from the reference registers that",
-         "sign-off chose at SS, while at FF sign-off chose its own, so port paths at FF move by the difference of",
-         f"those registers' arrivals. A difference beyond {TOLERANCE:.0f} ps fails.",
+         "Each session reads the top's netlist and parasitics, the resolved SDC of its mode and corner (port delays",
+         "counted from the reference registers that sign-off chose at that corner), the engine's Liberty view of the",
+         "corner and the ASAP7 libraries, whose clock gates are read without the condition on their CLK-to-GCLK",
+         f"arcs, as sign-off reads them. A difference beyond {TOLERANCE:.0f} ps fails.",
          "",
          f"{'mode':12}{'corner':8}{'setup':>10}{args.run:>10}{'diff':>8}{'hold':>10}{args.run:>10}{'diff':>8}"]
 misses = []

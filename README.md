@@ -8,18 +8,18 @@ RNTI masking). Detected DCIs leave on a 64-bit valid/ready port. Firmware progra
 AXI4-Lite at half the core clock. The top is `pdcch_decoder`; the engine partition is `polar_engine`,
 placed eight times, with one 128x64 channel buffer and four 64x64 path memories each (40 SRAM macros).
 
-![Routed top (T15 variant final, release 1.1 with the mended RTL; its sign-off S23 fails on setup alone): the H-tree in red, the register trees in orange and the top's own cells in grey, over the eight engine outlines](runs/pdcch_decoder_route.png)
+![Routed top (T16, release 1.1, signed off in S24): the H-tree in red, the register trees in orange and the top's own cells in grey, over the eight engine outlines](runs/pdcch_decoder_route.png)
 
-Release 1.1 is in progress: the engine gates its register files' clocks and ten register groups
-(`doc/plan.rst`, clock gating in the engine), and the top's register port and LLR return queue follow
-the interface specification's rules for the order of accepted writes and for outstanding requests (RTL
-at ae989e5). The gated engine, rebuilt from RTL on an outline derived again for 53% (E12, and again from
-an empty build folder as E13), is signed off: SIGNOFF PASS, 28 checks, 22.0 mW against 48.4 mW in release
-1.0 (S19, S21). The top with the mended RTL on that engine (T15) is routed with no marker, and its
-sign-off (S23) passes every check but setup: -23.8 ps at SS in the functional mode on 5 endpoints, at
-184.6 mW against the specification's 220 mW. eco-final now ends with a setup round on the routed
-result, whose first run was stopped while routing. Until the top is signed off, its figures,
-the hand-off and the integration notes are those of release 1.0. See Release 1.1 below.
+Release 1.1 is signed off at both levels: the engine gates its register files' clocks and ten register
+groups (`doc/plan.rst`, clock gating in the engine), and the top's register port and LLR return queue
+follow the interface specification's rules for the order of accepted writes and for outstanding
+requests (RTL at ae989e5). The gated engine (E13, rebuilt from RTL on an outline derived again for
+53%) gives SIGNOFF PASS with 28 checks at 22.0 mW (S21, the same figures as S19 on E12). The top with
+the mended RTL on that engine (T16) gives SIGNOFF PASS with 29 checks (S24 at 52f4d1f): setup +7.3 ps at
+SS, hold +8.5 ps at FF, 184.6 mW against the design plan's target of 220 mW (release 1.0: 395.5 mW). All six
+layout checks pass on these databases, and the hand-off was built from S24 (H3). Both levels were built
+in a build folder kept across working sessions; the release run from a clean clone, which made release
+1.0, has not been made for 1.1. See Release 1.1 below.
 
 Release 1.0 (commit 7bbb5a3): both levels rebuilt from RTL in a clean clone with an empty build folder
 and signed off with sign-off's release bars (run S15): SIGNOFF PASS for the engine (29 checks) and the
@@ -29,40 +29,41 @@ S15's outputs (H2). See Release 1.0 below.
 
 ## Targets and results
 
-The table holds the figures of release 1.0, which is signed off at both levels; the engine of release
-1.1 (E12, S19) is in the Release 1.1 section, and the top of release 1.1 is not yet signed off.
+The table holds the figures of release 1.1: the engine E13 (S21, whose figures equal S19's on E12) and
+the top T16 (S24), with the project's checks on them at 52f4d1f. Release 1.0's figures are in
+runs/ninth_pass.rst and in the Release 1.0 section.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock 983.04 MHz, engine | setup and hold met, SS (hold also FF), 5% OCV, 30/10 ps uncertainty | setup +26.4 ps, hold +8.8 ps, both modes | S8 at 06ef05b; S13, S15 at 1b4bc1c |
-| core clock 983.04 MHz, top | as above | setup +8.3 ps (SS, func), hold +5.0 ps (FF, scan shift) | S11 at 6986ae9; S14, S15 at 1b4bc1c |
-| AXI clock 491.52 MHz, divided and synchronous | met | worst setup captured by `axi_clk` +194.5 ps at SS | S11, 6986ae9 |
-| scan shift 100 MHz | met | setup +3,851.9 ps at SS, hold +5.0 ps at FF | S11, 6986ae9 |
-| flat timing, both levels | setup and hold met in both modes | setup +8.3 ps at SS, hold +5.0 ps at FF, every flop clocked | `check-flat_timing` on S8 and S11 at 3da7efc, again in S12 (7f26f43) and H1 |
-| top I/O budgets | LLR 45% in and out, DCI 55%, AXI 50% of its period | set as specified in both modes; worst port setup +8.3 ps (`dci_ready`), output setup +70.9 ps | S11, 6986ae9 |
-| engine port budgets | ours, from flat timing | 50% in and out; worst hop setup +79.6 ps (dispatch into `u_engine_3`), hold +39.7 ps (`u_engine_7` into the collector) | H1 on S8 and S11, 83bdb9a |
-| full scan | every flop on a chain | 18 chains: 3,155 flops each in the engines, 2,715 and 2,716 in the top; 0 non-scan flops; all 18 intact in the shift simulation | `check-floorplan` at 4687286, `check-scan_shift` at 3da7efc, on S11 |
-| clock gating | gated registers | 249 clock gates over 2,260 of the top's 5,431 flops; the engine has none | T11 variant final (f8eb9af) |
-| clock insertion to engine flops | at most 595 ps | 500.4 ps at SS | `check-clock_insertion` on S11, 3da7efc |
-| clock skew, both levels | at most 100 ps | 47.1 ps at SS over 55,911 flops | same |
-| tap spread | at most 15 ps | 9.6 ps at SS, 7.9 ps at FF | same; FF in H1 |
-| engine utilization | 53% | 53.8% | S8, 06ef05b |
-| channels between engines | at most 12 um | 10.02 um | `check-floorplan` on T11 variant final, 4687286 |
-| outline goals | engine at most 16,800 um2, top at most 183,000 um2 | 16,664 um2 (143.976 x 115.744 um), 180,591 um2 (330.168 x 546.968 um) | S13, S14, S15 at 1b4bc1c |
-| SRAM macros | 40 | 40 (one 128x64 and four 64x64 in each engine) | S8, 06ef05b |
-| SLVT share | at most 32% of cells per level | engine 13.3%, top 9.5% | `check-slvt_share` on E9 (1d93002) and T11 final (f8eb9af) |
-| hold buffers | under 8% of cell area per level | engine 1.32%, top 4.44% | `check-hold_buffer_share` on E9 and T11 final |
-| static IR drop | 3% per rail; we split it 0.5% engine, 2.5% top | engine 0.30%; top 1.65% VDD, 1.92% VSS | S8 (06ef05b), S11 (6986ae9) |
-| LLR return latency | at most 8 cycles | 8 at N = 128 and 512, every engine | `check-llr_latency`, b79fa31 |
-| decode cycles, N = 512, K = 164 | at most 1,800 | 1,624 | testbench workload run, b79fa31; S13 |
-| slot cycles, workload case (48, 24 and 8 decodings at AL 4, 8 and 16) | at most 18,500 with an adjacent demodulator; at T = 40 the 8 credits carry at most one beat in 5 cycles, so the case's 3,456 beats need at least 17,280 (design plan, decode schedule) | 14,491 with returns within 4 cycles, 17,822 with returns within 1 to 40 | testbench workload run with `+latency_max=4` and `40`, ae989e5 |
-| cells | about 183,000 (engine 21,000 planned, top 15,000) | engine 55,359 synthesized (limit 63,000), top 29,943 (limit 45,000) | S8, S11 |
-| power | | engine 48.4 mW, top 395.5 mW, at SS on the workload run | S8, S11 |
-| mutants | 85% and 70% | top 27 of 30 and 17 of 20; engine 27 of 30 and 18 of 20 | S14, S13 at 1b4bc1c |
-| coverage, lines and branches | 90% | top 99.6% and 99.2%; engine 99.8% and 99.2% | S14, S13 at 1b4bc1c |
+| core clock 983.04 MHz, engine | setup and hold met, SS (hold also FF), 5% OCV, 30/10 ps uncertainty | setup +15.3 ps, hold +6.8 ps, both modes | S19 (E12), S21 (E13) |
+| core clock 983.04 MHz, top | as above | setup +7.3 ps (SS, func, `dci_ready` into the DCI collector's counter), hold +8.5 ps (FF, both modes, DCI collector into its result FIFO's scan input) | S24, 52f4d1f |
+| AXI clock 491.52 MHz, divided and synchronous | met | met in every mode and corner of S24, which reports the worst path over all clocks; paths captured by `axi_clk`: +247.2 ps at SS in a slow-corner session of the flow on T16 | S24; runs/fourteenth_pass.rst |
+| scan shift 100 MHz | met | setup +3,916.0 ps at SS, hold +8.5 ps at FF | S24 |
+| flat timing, both levels | setup and hold met in both modes | setup +7.3 ps at SS, hold +6.4 ps at FF, every flop clocked | `check-flat_timing` on S21 and S24, 52f4d1f; again in H3 |
+| top I/O budgets | LLR 45% in and out, DCI 55%, AXI 50% of its period | set as specified in both modes; worst port setup +7.3 ps (`dci_ready`), output setup +57.8 ps (`llr_req_addr[2]`) | S24 |
+| engine port budgets | ours, from flat timing | 50% in and out; worst hop setup +86.6 ps (dispatch into `u_engine_3`), hold +24.3 ps (`u_engine_7` into the collector) | H3 on S21 and S24 |
+| full scan | every flop on a chain | 18 chains: 3,151 flops each in the engines, 2,712 and 2,713 in the top; 0 non-scan flops; all 18 chains shift intact through 55,841 flops | `check-floorplan` and `check-scan_shift` on E13 and T16, 52f4d1f |
+| clock gating | gated registers | engine: 68 gates (10 on register-file clocks, 58 over ten register groups, 2,750 flop bits); top: 249 gates | `check-gate_equivalence`, 52f4d1f; T16's netlist |
+| clock insertion to engine flops | at most 595 ps | 556.5 ps at SS (release 1.0: 500.4 ps; the gated engine's tree is 40 ps longer) | `check-clock_insertion` on S21 and S24, 52f4d1f |
+| clock skew, both levels | at most 100 ps | 47.2 ps at SS over 55,841 flops | same |
+| tap spread | at most 15 ps | 7.8 ps at SS, 6.8 ps at FF | same, and `check-flat_timing` |
+| engine utilization | 53% | 53.3% | S19; `check-floorplan` on E13 |
+| channels between engines | at most 12 um | 10.08 um | `check-floorplan` on T16 |
+| outline goals | engine at most 16,800 um2, top at most 183,000 um2 | 16,143 um2 (143.112 x 112.8 um), 176,034 um2 (328.76 x 535.448 um) | S21, S24 (goals PASS) |
+| SRAM macros | 40 | 40 (one 128x64 and four 64x64 in each engine) | S21, S24 |
+| SLVT share | at most 32% of cells per level | engine 11.4%, top 8.8% | `check-slvt_share` on E13 and T16 |
+| hold buffers | under 8% of cell area per level | engine 3.29%, top 4.71% | `check-hold_buffer_share` on E13 and T16 |
+| static IR drop | 3% per rail; we split it 0.5% engine, 2.5% top | engine 0.20%; top 0.82% VDD, 0.80% VSS | S19, S24 |
+| LLR return latency | at most 8 cycles | 8 at N = 128 and 512, every engine | `check-llr_latency`, 52f4d1f |
+| decode cycles, N = 512, K = 164 | at most 1,800 | 1,624 | testbench workload run; S24 |
+| slot cycles, workload case (48, 24 and 8 decodings at AL 4, 8 and 16) | at most 18,500 with an adjacent demodulator; at T = 40 the 8 credits carry at most one beat in 5 cycles, so the case's 3,456 beats need at least 17,280 (design plan, decode schedule) | 14,491 with returns within 4 cycles, 17,822 with returns within 1 to 40 | testbench workload run with `+latency_max=4` and `40`, ae989e5; S24 |
+| cells | about 183,000 (engine 21,000 planned, top 15,000) | engine 49,114 synthesized (limit 63,000), top 30,070 (limit 45,000) | S19, S24 |
+| power | design plan (clock gating in the engine): block at most 220 mW, engine at most 26 mW | engine 22.03 mW, block 184.62 mW, at SS on the workload run | S19, S24 |
+| mutants | 85% and 70% | top 29 of 30 and 19 of 20; engine 26 of 30 and 18 of 20 | S24, S19 |
+| coverage, lines and branches | 90% | top 99.68% and 99.27%; engine 99.79% and 99.17% | S24, S19 |
 
 Runs are listed in [runs/runs.rst](runs/runs.rst), each with its record. Pictures of the routed engine
-(E12, release 1.1) and its placement are in runs/.
+(E12, equal to E13) and of its placement are in runs/.
 
 ## Status
 
@@ -72,59 +73,64 @@ of both levels, frozen at b79fa31 (see the plan's section on the RTL freeze; lat
 reason: fdfdf04 restructures the DCI collector's beat choice and counters after T4's timing report, the
 engine's clock gating is release 1.1's change, and ae989e5 mends the register port's order of accepted
 writes and the LLR return queue's count of outstanding requests, which broke the interface specification), the
-self-checking testbench with all twelve runs passing, constraints for both modes at both levels, the
-engine from RTL to GDS with its ECO stage and signed off (S6, S8), the top from synthesis (T11) through
-its ECO and repair stage to GDS and signed off (S11), `make signoff` in a clean checkout (S12), the
-release bars at both levels on the signed-off databases with the lock compared (S13, S14,
-runs/ninth_pass.rst), the hand-off views with their reproduction of sign-off's slack (H1), the
-integration notes (`doc/integration.rst`), and release 1.0 from a clean clone (S15, H2).
+self-checking testbench with all twelve runs passing, constraints for both modes at both levels,
+release 1.0 (both levels signed off, rebuilt from a clean clone in S15, hand-off H2), and release 1.1:
+the gated engine signed off (S19 on E12, S21 on E13), the top with the mended RTL signed off (S24 on
+T16), the six layout checks and the three RTL checks passing on them, and the hand-off built from S24
+(H3).
 
 Open, each with its reason:
 
-- Sign-off's drc check runs its deck on 374 of the top's 1,870 windows and 36 of the engine's 180 (its
-  own sample of a fifth). Fourteen top draws (S11's and `--seed 1` to `13`) and forty engine draws (S8's
-  and seeds 1 to 39) found no marker beyond the rules that stock blocks break; together they checked
-  1,647 of the top's windows and 159 of the engine's (runs/ninth_pass.rst). The other 223 and 21 windows have
-  not been checked (the last eight engine draws added none), and the markers in the stock rules
-  (868,222 in S11's draw) are not judged.
-- The top's margins are thin: setup +8.3 ps at SS on `dci_ready` into the DCI collector's counters, and
-  hold +5.0 ps at FF in scan shift on `axi_wdata` into the AXI registers. What limits each and what
-  would raise it is in runs/ninth_pass.rst; each fix needs the top rebuilt.
-- Release 1.0's engine ECO (E9, signed off in S6 and S8) holds 31 HB4xp67 hold buffers and needed a
-  hand-kept clear list against DRT-1231. The ECO of release 1.1 finds its nets by query and keeps the
-  barred cells out (E12, S19, no HB4xp67); the top's sign-off on that engine is still to come.
+- Release 1.1 has not been rebuilt from a clean clone with an empty build folder (`make signoff
+  RELEASE=1`, as S15 did for release 1.0): the engine takes about 2.2 hours and the top about 5.5 hours
+  more, which no working session has held. E13 was rebuilt from RTL in an empty build folder; the top
+  (T14's base run, then T15's and T16's rounds) was built in the same build folder over several sessions.
+- `doc/integration.rst` still gives release 1.0's figures (S11, S8, H1) for the outline, clock, timing
+  contract and port budgets; release 1.1's are in the table above, in runs/fourteenth_pass.rst and in
+  the hand-off's own reports (H3).
+- Sign-off's drc check runs its deck on a sample of a fifth of a die's windows. On release 1.1's top only
+  S24's own draw has run (357 of 1,782 windows; no marker beyond the rules that stock blocks break, and
+  852,600 markers in those 19 rules, which are not judged). On the engine (E13, equal to E12), S21's
+  draw and the draws with `--seed 1` to `8` and `11` to `39` all pass and cover 156 of its 180 windows;
+  the last sixteen draws added none. The 24 windows that no draw reached all lie in the engine's six
+  westmost columns of windows, 15 in its four highest rows and 9 in its three lowest, over and beside
+  the register files; sign-off's draw does not appear to pick them, and they have not been checked. A full run of the flow's KLayout deck on E13's GDS was
+  stopped after 70 minutes at 20 GB beside a routing run, with no result. On release 1.0 fourteen top
+  draws and forty engine draws covered 1,647 of 1,870 and 159 of 180 windows (runs/ninth_pass.rst).
+- The top's margins are thin: setup +7.3 ps at SS on `dci_ready` into the DCI collector's counter
+  (release 1.0's thin path: +8.3 ps in S11), and hold +8.5 ps at FF from the DCI collector into its result
+  FIFO's scan input (S24). What limits the setup path and what would raise it is in runs/ninth_pass.rst;
+  that fix has not been taken in, and it needs the top routed again.
+- eco-final's setup round (`make pdcch_decoder-final-setup`) reported +15.5 ps before routing, but its
+  routed result read -15.3 ps; one pin swap in its log gave 28 ps, which points to nets timed without
+  their wires after the swap, and this was not traced further. The path was mended by the reconnect
+  step (`make pdcch_decoder-final-reconnect`, runs/fourteenth_pass.rst), which names one pin and one
+  driver of T16's netlist. A rebuild whose earlier stages name their cells differently stops there
+  with FLW-976, or, where the names still stand on one buffer chain, makes a move that keeps the logic
+  but may not help timing.
+- The flow's own final report at the top, whose session loads every corner, reads -14.67 ps at SS on a
+  path from `u_axi_lite_slave.access_addr[3]` into `u_control_registers.access_rdata[14]`, which
+  sign-off (S24) and a slow-corner session on the same database and parasitics time as met. The flow
+  report is not used for the top's setup.
+- In the ECO's routing rounds the router reports hundreds of markers in its first iterations even when
+  it routes two nets (583 in T16's reconnect round), which it clears once its third iteration changes
+  mode; where they lie was not looked into. Each such round takes 70 to 90 minutes.
 - The gated engine's own clock skew is 29.2 ps against the 25 ps share that the plan gives it (S19;
-  the specification's budget is 100 ps across both levels), and its hold at FF is +6.8 ps.
-- The top of release 1.1 is not signed off. S23 on T15 fails `slack` alone: setup -23.8 ps at SS in the
-  functional mode on 5 of 13,753 endpoints, from `u_candidate_enumerator.carrier[0]` to its `state[1]`,
-  after the ECO's last rounds routed every net again with 1,967 and 90 hold buffers and no later round
-  repaired setup. eco-final now ends with a setup round on the routed, extracted result (`make
-  pdcch_decoder-final-setup`, from 09619e7); its first run reached +15.5 ps in the flow before routing
-  and was stopped in its fourth routing iteration (745 markers left) before it wrote a database, so its
-  result, the sign-off after it,
-  the layout checks on sign-off's outputs (clock insertion, flat timing, scan shift), the hand-off (now
-  with one resolved SDC per mode and corner, not yet built), the integration notes for release 1.1 and
-  the release run are open. Hold at FF is +8.4 ps in S23 and may move with the setup round.
+  the specification's budget is 100 ps across both levels, and the flat check reads 47.2 ps), and its
+  hold at FF is +6.8 ps.
 - The top's access to the engines' `clk` and `rst_n` pins: the top's M7 VSS strap covered the whole
-  length of those 0.16 um tall M6 pins at every east (R180) engine, so the router entered them on M6 or
-  from M5 at their outer end and left 24 Rect Only, spacing and end-of-line markers in T13 and T14. A
-  step after global routing (`flow/pdcch_decoder/engine_pins.tcl`) opens the strap over the pins and
-  keeps the router to an M7 drop inside them; T15's routing rounds ended with 0 markers, and S23's drc
-  draw and ir check pass with the four openings (runs/thirteenth_pass.rst). T15's base database was
-  routed before the step existed (T14's, with its 24 markers, which the ECO's full reroute removed); the
-  step has not yet run in a base flow from global routing.
-- Release 1.0's thin setup path (`dci_ready` into the DCI collector's counter, -3.9 ps at T14's global
-  routing) is not among S23's misses; the fix that the S11 paths justify (runs/ninth_pass.rst) has not
-  been taken in.
+  length of those 0.16 um tall M6 pins at every east (R180) engine, which left 24 markers in T13 and
+  T14. A step after global routing (`flow/pdcch_decoder/engine_pins.tcl`) opens the strap over the pins
+  and keeps the router to an M7 drop inside them; every routing round of T15 and T16 ended with 0
+  markers, and S24's drc draw and ir check pass with the four openings (runs/thirteenth_pass.rst). T15's
+  base database was routed before the step existed (T14's, whose markers the ECO's full reroute
+  removed), so the step has not yet run in a base flow from global routing. `scripts/pin_trial.tcl`, the
+  routing trial that proved the step, is outside the flow and CI; it runs at d351fff on T14's
+  `5_1_grt.odb`.
 - The engine's placement check (`make polar_engine-check`, run in CI) reads 50.0% utilization on E12's
-  outline (50.014% on E12's placement, and on E13's, which equals it), at the lower edge of its 53 +- 3 window: the outline is sized for
-  53.5% after hold repair, and the final database reads 53.3% (S19). A placement that comes out 2 um2
-  smaller fails it.
-- Sign-off's drc sample on the E12 engine: S19's own draw and the draws with `--seed 1` to `10` all pass
-  with no marker beyond the stock rules and cover 139 of the engine's 180 windows. On E13 (equal to E12),
-  S21's draw and seeds 1 to 8 and 11 to 31 all pass and cover 156; the other 24 have not been checked
-  on the release-1.1 engine. On the top of release 1.1 only S23's own draw has run (357 of 1,782
-  windows, no marker beyond the stock rules).
+  outline (50.014% on E12's placement, and on E13's, which equals it), at the lower edge of its 53 +- 3
+  window: the outline is sized for 53.5% after hold repair, and the final database reads 53.3% (S19). A
+  placement that comes out 2 um2 smaller fails it.
 - In release 1.1 the engine's setup ECO repairs by sizing and pin swaps alone, because rebuffering
   stopped with RSZ-0074 on a scan-enable net whose global route reached 1 of its 83 pins (E10). The
   cause of the missing route was not found.
@@ -132,26 +138,28 @@ Open, each with its reason:
   from the same RTL of those modules, had not; what moved it is not known. Both levels now map register
   arrays word by word before synthesis can merge them, which keeps the RTL's register names for
   sign-off's `rtl` check (S19).
-- Release 1.0's hand-off SDC counts port delays from sign-off's SS reference registers at every corner,
-  so at FF it reads port hold up to 2.6 ps lower than sign-off (H1); from release 1.1 the hand-off
-  resolves one SDC per mode and corner, which no hand-off has used yet.
+- Release 1.0's engine ECO (E9) holds 31 HB4xp67 hold buffers and needed a hand-kept clear list against
+  DRT-1231, and its hand-off SDC counts port delays from sign-off's SS reference registers at every
+  corner, so at FF it reads port hold up to 2.6 ps lower than sign-off (H1). Release 1.1's ECO keeps the
+  barred cells out (no HB4xp67), and its hand-off resolves one SDC per mode and corner, whose fresh
+  sessions reproduce S24 with no difference (H3).
 - Until 3da7efc the flat timing check read the stock Liberty files, with which 2,260 flops behind clock
   gates had no clock in scan shift and were not timed; earlier flat figures in the run records (T7, T11
   before S11) carry that gap.
 - In scan shift, OpenSTA in the flow drops the scan flops' D-pin checks once SE is held at 1, while
   sign-off times them; the top's ECO leaves `scan_en` free in that mode so that both are repaired.
-- The engine is 2.6 times its planned size, and the block about 2.6 times the specification's 183,000
-  cells. `LIST_SIZE` = 4 is kept because the requirements fix the macro count at 40; the count at other
-  list sizes is in the runs table.
-- The top's own cell count was 30,392 at placement in T5, above the plan's 30,000 (29,943 synthesized;
-  sign-off's size limit 45,000).
+- The engine is 2.3 times its planned size (49,114 cells synthesized against 21,000), and the block
+  about 2.3 times the specification's 183,000 cells. `LIST_SIZE` = 4 is kept because the requirements
+  fix the macro count at 40; the count at other list sizes is in the runs table.
+- The top's own cell count is 30,070 synthesized (S24), above the plan's 30,000 (sign-off's size limit
+  45,000).
 - The register files' timing and power views are typical only, so every slack, power and drop figure that
   touches them is an estimate.
 
-## Release 1.1 (in progress)
+## Release 1.1
 
 The change, its measurements and its review are in the plan's section on clock gating and in the design
-review (DR-22 to DR-27); the runs are in runs/tenth_pass.rst and runs/eleventh_pass.rst.
+review (DR-22 to DR-27); the runs are in runs/tenth_pass.rst to runs/fourteenth_pass.rst.
 
 | figure | release 1.0 (S16, a rebuild at fb80757) | E10 (S17) | E12 (S19, signed off; E13 and S21 equal) |
 |---|---|---|---|
@@ -171,18 +179,29 @@ E12 is the engine that the top of release 1.1 is built on. Against E10 it keeps 
 in synthesis, sits on an outline derived again from E10's final area, and keeps the tracks over its pins
 free for the top (ECO pin keep-outs), which removed T12's DRT-0073.
 
+The top of release 1.1, against release 1.0's:
+
+| figure | release 1.0 (S11, S15) | T16 (S24, signed off) |
+|---|---|---|
+| block power at SS, workload run | 395.5 mW | 184.62 mW (macros 176.26 mW, the eight engines at 22.03 mW each) |
+| setup at SS, hold at FF | +8.3 ps, +5.0 ps | +7.3 ps, +8.5 ps |
+| die | 330.168 x 546.968 um (180,591 um2) | 328.76 x 535.448 um (176,034 um2) |
+| top cells, synthesized and placed | 29,943 | 30,070 and 36,013 |
+| static drop, VDD and VSS | 1.65%, 1.92% | 0.82%, 0.80% |
+| insertion to engine flops, skew over both levels, tap spread (flat check at SS) | 500.4 ps, 47.1 ps, 9.6 ps | 556.5 ps, 47.2 ps, 7.8 ps |
+| coverage, mutants | 99.6% and 99.2%; 27 of 30 and 17 of 20 | 99.68% and 99.27%; 29 of 30 and 19 of 20 |
+| sign-off verdict | SIGNOFF PASS, 29 checks (30 with the release bars) | SIGNOFF PASS, 29 checks |
+
 What has run for release 1.1: the bench at both levels (all twelve runs pass, cycles unchanged; the top's
 runs `regs` and `core_reset` hold the tests of the register port's order and the LLR link's outstanding
 requests, and three generated cases in `tests/extra` catch three of S20's five surviving mutants, S22),
-`make check-gate_equivalence` (every register, output and register-file input proved equal to release
-1.0 with the gates taken as enables), the four-state check, coverage and mutants at both levels (with
-S19: 99.79% of lines, 99.17% of branches, mutants 26 of 30 and 18 of 20; the top with S22: 29 of 30
-and 19 of 20), the engine to GDS (E12, again as E13 from an empty build folder) and its sign-off (S19,
-S21 with equal figures), the top with the mended RTL through its ECO and eco-final with no routing
-marker (T15), its sign-off (S23: every check but setup, 184.62 mW, IR 0.82%), and the layout checks
-that read the databases (floorplan, SLVT share 8.8%, hold buffers 4.71% of the top's cell area). What
-has not: the setup round's result and a passing sign-off of the top, the layout checks on sign-off's
-outputs, the hand-off and the release run.
+the RTL checks (`make checks-rtl` at 52f4d1f: four-state, LLR latency, and every register, output and
+register-file input of the engine proved equal to release 1.0 with the gates taken as enables), the
+engine to GDS (E12, again as E13 from an empty build folder) and its sign-off (S19, S21 with equal
+figures), the top with the mended RTL through its ECO and eco-final (T15, S23 failing on setup alone),
+eco-final's setup round and reconnect step (T16) and its sign-off (S24: SIGNOFF PASS), the six layout
+checks on E13 and T16 (`make -k checks-layout` at 52f4d1f), and the hand-off from S24 (H3). What has
+not: the release run from a clean clone, and the integration notes' figures for release 1.1.
 
 ## Release 1.0
 
@@ -217,15 +236,17 @@ item with its figures and reason. No locked limit was found to misstate the requ
 
 `make handoff` writes the hand-off into `build/handoff` from the signed-off databases and sign-off's
 outputs, and the integration notes (`doc/integration.rst`) describe it with the outline, pins, clock,
-power, resets, scan, timing contract and port budgets:
+power, resets, scan, timing contract and port budgets (with release 1.0's figures; see Status):
 
 - engine: abstract (LEF), GDS, Liberty at SS, TT and FF, netlist and SPEF;
 - top: GDS with the engines' layout, abstract, Liberty at SS, TT and FF, netlist, SPEF and one resolved
-  SDC per mode (`func`, `scan_shift`) that reads without sign-off's helper or the project's variables;
+  SDC per mode (`func`, `scan_shift`) and corner (SS, TT, FF) that reads without sign-off's helper or
+  the project's variables;
 - flat setup and hold reports of both levels with extracted parasitics, both modes at SS and FF, with
   the tap arrivals and their spread, insertion, skew and the slack of every hop between the levels;
 - the H-tree scripts as the flow runs them, a report in which a fresh OpenSTA session on the hand-off's
-  files reproduces sign-off's slack (within 2.6 ps of S11 in H1, and of S15 in H2), and a manifest
+  files reproduces sign-off's slack (within 2.6 ps of S11 in H1 and of S15 in H2; with one SDC per mode
+  and corner, with no difference from S24 in H3), and a manifest
   with each file's SHA-256 and the commit.
 
 ## Building and testing

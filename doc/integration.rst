@@ -7,17 +7,19 @@ rows of four, already merged into its layout. The clock and the LLR fetch link e
 the DCI output, the register port and the scan ports leave at the south edge. The behaviour at the
 ports is specified in the interface specification.
 
-The figures below come from three runs. S11 is the top's sign-off of T11 (variant ``final``), S8 the
-engine's sign-off of E9 (variant ``final``), and "the flat check" is the project's ``flat_timing`` and
-``clock_insertion`` checks on the outputs of both sign-offs. The flat check ran at 3da7efc, again in S12
-and again in ``make handoff`` (run H1), each time with the same figures; its hop table comes from the last.
+The figures below are those of release 1.1. T16 is the top's signed-off layout (variant ``final``) and
+S24 its sign-off. E13 is the engine's layout (variant ``final``) and S21 its sign-off, whose figures
+equal those of S19 on E12. "The flat check" is the project's ``flat_timing`` and ``clock_insertion``
+checks on the outputs of S21 and S24. It ran at 52f4d1f and again in ``make handoff`` (run H3), with
+the same figures, and its hop table comes from H3.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views into ``build/handoff`` from the signed-off databases (T11 variant
-``final`` and E9 variant ``final``) and from sign-off's netlists and parasitics (S11 and S8), each
-Liberty corner of the top in an OpenROAD session of its own:
+``make handoff`` writes the views into ``build/handoff`` from the signed-off databases (T16 and E13,
+variant ``final``) and from sign-off's netlists and parasitics (S24 and S21), each Liberty corner of
+the top in an OpenROAD session of its own. Release 1.1's hand-off is run H3, built from S24, whose
+manifest lists 44 files:
 
 * ``polar_engine/``: the abstract (LEF), with M1 to M5 blocked but for holes at the pins, M6 blocked
   track by track with every third track left free for the top, and the supply pins on M6; the layout
@@ -29,29 +31,31 @@ Liberty corner of the top in an OpenROAD session of its own:
   models at SS, TT and FF (Liberty); the routed netlist without physical-only cells, with the engines as
   instances of ``polar_engine``, and the parasitics of the top's own nets (Verilog, SPEF); one resolved
   SDC for each mode and corner (``pdcch_decoder_<mode>_<corner>.sdc``), in ps, with every port delay set
-  against the reference register that sign-off chose at that corner (from release 1.1; release 1.0's
-  hand-off has one SDC per mode, resolved at SS);
+  against the reference register that sign-off chose at that corner (release 1.0's hand-off had one
+  SDC per mode, resolved at SS);
 * ``flat/``: the flat timing reports of both levels in both modes at SS and FF (worst setup and hold
   paths, clock arrivals at the taps and per level, and the slack at every engine-to-engine and
   spine-to-engine hop);
 * ``htree/``: the H-tree script, the top's clock stage and the procedures that it calls;
-* a reproduction report, in which a fresh OpenSTA session on the hand-off's own files is held to S11's
-  slack, and a manifest of every file with its size and SHA-256 checksum.
+* a reproduction report, in which a fresh OpenSTA session on the hand-off's own files is held to
+  S24's slack within 5 ps (H3 matched S24 with no difference), and a manifest of every file with its
+  size and SHA-256 checksum.
 
 Outline and pins
 ----------------
 
 The outline and the pin places are read from the signed-off database
-(``build/pdcch_decoder/results/asap7/pdcch_decoder/final/6_final.odb``, T11 variant ``final``, signed
-off in S11), with ``openroad -python`` and odb, or from ``6_final.def`` in the same folder:
+(``build/pdcch_decoder/results/asap7/pdcch_decoder/final/6_final.odb``, T16 variant ``final``, signed
+off in S24), with ``openroad -python`` and odb, or from ``6_final.def`` in the same folder:
 
-* die 330.168 um by 546.968 um (180,591 um2), with the core 1.08 um inside it on every side;
-* the west row, ``u_engine_4`` to ``u_engine_7`` north to south at R0, from x = 1.104 um to 145.080 um;
-  the east row, ``u_engine_3`` to ``u_engine_0`` north to south at R180, from x = 185.088 um to
-  329.064 um;
-* the rows start at y = 26.880, 152.640, 278.400 and 404.160 um, so the engine pitch is 125.76 um, the
-  channels are 10.016 um and the spine is 40.008 um wide;
-* the south band is 26.880 um and the north band 27.064 um high.
+* die 328.76 um by 535.448 um (176,034 um2), with the core 1.08 um inside its west and south edges,
+  1.088 um inside the east edge and 1.118 um inside the north edge;
+* the west row, ``u_engine_4`` to ``u_engine_7`` north to south at R0, from x = 1.248 um to 144.360 um,
+  and the east row, ``u_engine_3`` to ``u_engine_0`` north to south at R180, from x = 184.368 um to
+  327.480 um (each engine 143.112 um by 112.8 um);
+* the rows start at y = 26.880, 149.760, 272.640 and 395.520 um, so the engine pitch is 122.88 um, the
+  channels are 10.08 um and the spine is 40.008 um wide;
+* the south band is 26.880 um and the north band 27.128 um high.
 
 The top routes its signals on M1 to M7. M8 and M9 carry only the supply mesh, which covers the whole
 die, and the hand-off abstract blocks M1 to M9 over the whole core, so chip-level wires reach the pins
@@ -70,38 +74,38 @@ from outside and never cross the block. Every signal pin is on M5, 24 nm wide an
    * - north
      - M5
      - ``llr_req_addr[15:0]``, ``llr_req_valid``
-     - 145.116 to 162.012
+     - 144.396 to 161.292
      - 1.056
    * - north
      - M7
      - ``clk``
-     - 165.072
+     - 164.368
      -
    * - north
      - M5
      - ``rst_n``
-     - 167.100
+     - 166.380
      -
    * - north
      - M5
      - ``llr_rsp_data[95:0]``, ``llr_rsp_valid``
-     - 167.484 to 204.348
+     - 166.764 to 203.628
      - 0.384
    * - south
      - M5
      - ``dci_data[63:0]``, ``dci_last``, ``dci_ready``, ``dci_valid``
-     - 105.084 to 139.932
+     - 104.412 to 139.260
      - 0.528
    * - south
      - M5
      - ``axi_aclken``, then the AXI4-Lite slave with ``axi_aresetn`` in alphabetical order
        (``axi_araddr`` to ``axi_wvalid``)
-     - 140.460 to 201.180
+     - 139.788 to 200.508
      - 0.528
    * - south
      - M5
      - ``scan_en``, ``scan_in[17:0]``, ``scan_mode``, ``scan_out[17:0]``
-     - 201.708 to 221.244
+     - 201.036 to 220.572
      - 0.528
 
 Clock
@@ -116,20 +120,20 @@ The pin sits at the centre of the north edge, 12 nm west of the die's centre lin
 keeps both the engines' M5 pins and the centre on their tracks. From the pin inward the tree is the
 block's own:
 
-* a feed of three SLVT BUFx12f down the centre line to the root at the die centre, (165.084, 273.484)
-  um, as T11's clock stage placed it;
+* a feed of three SLVT BUFx12f down the centre line to the root at the die centre, (164.38, 267.724)
+  um in T16;
 * level 1 on M7 north and south by one engine pitch with a repeater halfway, and level 2 by half a pitch
   to the four engine centre lines;
 * at each level-2 point a tap buffer for the west and the east engine, with an M6 branch to each
   engine's clock pin at the midpoint of its spine-facing edge, and roots for the top's own registers
   and clock gates, whose trees are padded to the engines' mean flop arrival.
 
-The flat check measured, in ``func`` at SS: tap arrivals from 243.4 to 253.0 ps (spread 9.6 ps, 7.9 ps
-at FF, limit 15 ps), insertion to the engines' flops 500.4 ps (limit 595 ps) and a skew of 47.1 ps over
-all 55,911 flops of both levels (limit 100 ps). In S11 every port register stayed within 15.7 ps of its
-clock's mean arrival for ``core_clk`` at SS and within 4.0 ps for the AXI clock (sign-off's limits 50.9
-and 101.7 ps). The arrival at the reference register of each clock, which the system must balance to,
-is listed with the port budgets.
+The flat check measured, in ``func`` at SS, tap arrivals from 248.3 to 256.1 ps (spread 7.8 ps, 6.8 ps
+at FF, limit 15 ps), insertion to the engines' flops of 556.5 ps (limit 595 ps) and a skew of 47.2 ps
+over all 55,841 flops of both levels (limit 100 ps). In S24 every port register stayed within 19.1 ps
+of its clock's mean arrival for ``core_clk`` at SS and within 4.0 ps for the AXI clock (sign-off's
+limits 50.9 and 101.7 ps). The arrival at the reference register of each clock, which the system must
+balance to, is listed with the port budgets.
 
 The modem does not need to rebuild the tree to use the block. To rebuild it, ``make pdcch_decoder-cts``
 runs the top's clock stage on the placed database, and ``make htree`` does the same and prints the
@@ -154,8 +158,8 @@ levels:
   0.544 um at a 2.16 um pitch per pair over the whole die, joined to every engine's M6 pins, and an M8
   and M9 mesh of 2 um straps at an 8 um pitch per pair. Where an M7 strap covers an engine's ``clk``
   and ``rst_n`` pins it is opened over them and 0.6 um beyond, with its vias there
-  (``flow/pdcch_decoder/engine_pins.tcl``, after global routing); in release 1.1 that is the VSS strap
-  over each engine of the east row.
+  (``flow/pdcch_decoder/engine_pins.tcl``, after global routing). In T16 that is the VSS strap over
+  each engine of the east row.
 
 The block is meant to be fed from bumps at a 40 um pitch per rail on its M9 straps. Sign-off models
 each bump as five points, 4 um apart, along the M9 strap under a 16 um pad. The points are written into
@@ -166,8 +170,8 @@ y = 22.08 + 40 j um, VSS bumps at x = 35.08 + 40 i um and y = 38.08 + 40 j um (i
 
 The specification's 3% static drop per rail is shared between the levels, because their drops add:
 0.5% (3.2 mV) to the engine and 2.5% (15.8 mV) to the top, which carries the whole current from the
-bumps. Both levels were analysed at SS, with 395.5 mW for the block (S11), of which 48.4 mW is each
-engine (S8):
+bumps. Both levels were analysed at SS, with 184.62 mW for the block (S24), of which 22.03 mW is each
+engine (S21):
 
 .. list-table::
    :header-rows: 1
@@ -177,16 +181,16 @@ engine (S8):
      - share
      - VDD
      - VSS
-   * - top (S11)
+   * - top (S24)
      - 2.5%
-     - 1.65% (10.4 mV, at ``u_engine_6``)
-     - 1.92% (12.1 mV, at ``u_engine_1``)
-   * - engine (S8)
+     - 0.82% (5.17 mV, at ``u_engine_5``)
+     - 0.80% (5.03 mV, at ``u_engine_2``)
+   * - engine (S21)
      - 0.5%
-     - 0.30% (1.88 mV)
-     - 0.29% (1.83 mV)
+     - 0.20% (1.26 mV)
+     - 0.17% (1.08 mV)
 
-Added rail by rail, the two levels drop 1.95% on VDD and 2.21% on VSS, within the 3%.
+Added rail by rail, the two levels drop 1.02% on VDD and 0.97% on VSS, within the 3%.
 
 Resets
 ------
@@ -233,7 +237,8 @@ Every flop of both levels is a scan flop, SDFH, which has QN only, so a chain in
 In shift, ``scan_mode`` and ``scan_en`` are both high and every chain moves one bit a ``clk`` cycle at up
 to 100 MHz, with no pipeline stage on ``scan_en`` or ``scan_out``. ``scan_en`` acts only while
 ``scan_mode`` is high and is also the test enable of every clock gate. While ``scan_mode`` is low, every
-``scan_out`` is held low. The scan-shift simulation on S11's sign-off netlists found every chain intact:
+``scan_out`` is held low. The scan-shift check at 52f4d1f simulated S21's and S24's sign-off netlists
+and found every chain intact:
 
 .. list-table::
    :header-rows: 1
@@ -247,20 +252,20 @@ to 100 MHz, with no pipeline stage on ``scan_en`` or ``scan_out``. ``scan_en`` a
    * - 0 to 15
      - 2e and 2e + 1 for engine e
      - ``u_engine_0`` to ``u_engine_7``
-     - 3,155 each
+     - 3,151 each
      - inverted
    * - 16
      - 16
      - top
-     - 2,715
-     - inverted
+     - 2,712
+     - not inverted
    * - 17
      - 17
      - top
-     - 2,716
-     - not inverted
+     - 2,713
+     - inverted
 
-The 18 chains hold all 55,911 scan flops. Only the shift is constrained (mode ``scan_shift``).
+The 18 chains hold all 55,841 scan flops. Only the shift is constrained (mode ``scan_shift``).
 
 Timing contract
 ---------------
@@ -281,49 +286,52 @@ the top's register whose clock arrival is nearest the mean over the top's own re
 input and output delay of that clock is set against its clock pin. The outside share of a port
 therefore starts at that register's edge, and the minimum delays are 0. The system has to balance its
 own interface flops to the reference arrival, or take the difference out of its share. The engines'
-flops arrive later on average: the mean over both levels is 449.5 ps against 438.9 ps at the reference
+flops arrive later on average: the mean over both levels is 498.9 ps against 493.1 ps at the reference
 register for ``core_clk`` at SS (flat check), so a system that balances to the mean over both levels
-leaves the ports 10.6 ps less than their share.
+leaves the ports 5.8 ps less than their share.
 
-Worst slack, in ps, of the top's sign-off (S11), the engine's (S8) and the flat check on both:
+Worst slack, in ps, of the top's sign-off (S24), the engine's (S21) and the flat check on both:
 
 .. list-table::
    :header-rows: 1
    :widths: 28 24 24 24
 
    * - mode, corner
-     - top, S11 (setup, hold)
-     - engine, S8 (setup, hold)
+     - top, S24 (setup, hold)
+     - engine, S21 (setup, hold)
      - flat (setup, hold)
    * - ``func``, SS
-     - +8.3, +44.4
-     - +26.4, +40.9
-     - +8.3, +44.4
+     - +7.3, +38.6
+     - +15.3, +28.5
+     - +7.3, +30.0
    * - ``func``, TT
-     - +130.6, +24.3
-     - +129.0, +22.0
+     - +130.0, +19.6
+     - +117.7, +15.8
      - not run
    * - ``func``, FF
-     - +194.5, +12.0
-     - +174.2, +8.8
-     - +194.4, +8.8
+     - +194.6, +8.5
+     - +164.9, +6.8
+     - +194.6, +6.4
    * - ``scan_shift``, SS
-     - +3,851.9, +26.8
-     - +4,672.8, +40.9
-     - +3,851.9, +26.8
+     - +3,916.0, +38.6
+     - +4,704.4, +28.5
+     - +3,916.0, +30.0
    * - ``scan_shift``, TT
-     - +4,090.8, +11.9
-     - +4,775.8, +22.0
+     - +4,162.3, +19.6
+     - +4,792.2, +15.8
      - not run
    * - ``scan_shift``, FF
-     - +4,214.9, +5.0
-     - +4,832.3, +8.8
-     - +4,215.3, +5.0
+     - +4,290.2, +8.5
+     - +4,840.4, +6.8
+     - +4,290.2, +6.4
 
-The two thin margins are at the ports: setup +8.3 ps from ``dci_ready`` into the DCI collector's
-counters (``u_dci_collector.ended_count_plus_one[8]``), and hold +5.0 ps at FF in scan shift from
-``axi_wdata[26]`` into ``u_register_port.u_axi_lite_slave.access_wdata[26]`` (S11). A system that takes
-more than the stated share at these ports breaks the block's timing.
+The thinnest setup margin is at a port: +7.3 ps at SS from ``dci_ready`` into the DCI collector's
+counters (``u_dci_collector.ended_count_plus_one[8]``, S24). The worst hold of the top, +8.5 ps at FF in
+both modes, lies inside the DCI collector, from ``u_dci_collector.dci_data[22]`` into the scan input of
+``u_dci_collector.u_result_fifo.storage[4].value[27]``. At the ports the thinnest hold is +12.3 ps at FF
+in scan shift, from ``axi_wdata[16]`` into ``u_register_port.u_axi_lite_slave.access_wdata[16]``. In
+``func`` it is +15.9 ps at FF, from ``axi_aclken`` into ``axi_phase`` (S24). A system that takes more
+than the stated share at these ports breaks the block's timing.
 
 Port budgets
 ------------
@@ -409,7 +417,7 @@ BUFx4_ASAP7_75t_R; the load is the same in both modes.
      - BUFx4
      - as in ``func``
 
-Reference registers of the top's port budgets in S11, with their clock arrival measured from the
+Reference registers of the top's port budgets in S24, with their clock arrival measured from the
 ``clk`` pin, and the mean over the registers of both levels from the flat check, which does not run TT.
 The flat check reads the midpoint of early and late arrival with the derates:
 
@@ -424,68 +432,66 @@ The flat check reads the midpoint of early and late arrival with the derates:
      - mean, both levels (ps)
    * - ``core_clk``
      - SS
-     - ``u_register_port.u_control_registers.carrier_words[7].bytes[3].stored.byte_value[2]``
-     - 438.9
-     - 449.5
+     - ``u_decode_scheduler.u_candidate_enumerator.u_hash_multiplier.factor_held[9]``
+     - 493.1
+     - 498.9
    * - ``core_clk``
      - TT
-     - ``u_register_port.u_control_registers.carrier_words[68].bytes[0].stored.byte_value[2]``
-     - 333.4
+     - ``u_decode_scheduler.u_cce_demapper.g_sequencer[0].u_fill_sequencer.u_divider.quotient[7]``
+     - 374.9
      -
    * - ``core_clk``
      - FF
-     - ``u_decode_scheduler.u_cce_demapper.g_sequencer[1].u_fill_sequencer.u_divider.divisor_held[2]``
-     - 275.8
-     - 287.1
+     - ``u_decode_scheduler.u_dispatcher.dispatch_desc_threshold[2]``
+     - 310.2
+     - 313.7
    * - AXI clock
      - SS
-     - ``u_register_port.u_axi_lite_slave.access_addr[7]``
-     - 426.5
-     - 426.5
+     - ``u_register_port.u_axi_lite_slave.axi_bresp[1]``
+     - 504.8
+     - 504.9
    * - AXI clock
      - TT
-     - ``u_axi_reset_sync.stage1``
-     - 324.5
+     - ``u_register_port.u_axi_lite_slave.access_wdata[7]``
+     - 383.8
      -
    * - AXI clock
      - FF
-     - ``u_register_port.u_axi_lite_slave.access_wdata[20]``
-     - 268.4
-     - 268.4
+     - ``u_register_port.u_axi_lite_slave.write_data_held``
+     - 318.1
+     - 318.1
    * - ``scan_clk``
      - SS
-     - ``u_register_port.u_control_registers.carrier_words[21].bytes[1].stored.byte_value[0]``
-     - 438.6
-     - 449.5
+     - ``u_dispatch_spine.data_out[57]``
+     - 493.4
+     - 498.9
    * - ``scan_clk``
      - TT
-     - ``u_register_port.u_control_registers.carrier_words[64].bytes[0].stored.byte_value[3]``
-     - 333.2
+     - ``u_decode_scheduler.u_dispatcher.dispatch_desc_rnti[39]``
+     - 375.1
      -
    * - ``scan_clk``
      - FF
-     - ``u_dci_collector.u_result_fifo.write_pointer[2]``
-     - 275.6
-     - 287.1
+     - ``u_register_port.u_control_registers.carrier_words[76].bytes[0].stored.byte_value[5]``
+     - 310.4
+     - 313.7
 
-Release 1.0's resolved SDCs name the SS registers at every corner. At TT and FF, where sign-off picked
-other registers, a port path in a session with those SDCs moves by the difference of the two registers'
-arrivals: the reproduction that ``make handoff`` ran on the views of T11 and E9 (run H1) read at FF a
-setup of +196.0 ps and a hold of +9.6 ps in ``func`` and a hold of +2.4 ps in ``scan_shift``, against
-+194.5, +12.0 and +5.0 ps in S11. From release 1.1 the hand-off writes one SDC per mode and corner, each
-resolved in a session at its own corner, and the reproduction reads the SDC of its corner; no hand-off
-has been built this way yet.
+Every resolved SDC of the hand-off names the reference registers that sign-off chose at its own corner,
+so a session on the hand-off's files times the ports as sign-off did. The reproduction that ``make
+handoff`` ran on the views of T16 and E13 (run H3) read S24's worst setup and hold in both modes at SS
+and FF with no difference.
 
 Engine ports are the engine's own budget (``constraints/polar_engine.sdc``, ``input_share`` and
 ``output_share``, and the engine's sign-off configuration): 50% of the period in and out, 508.6 ps in
 ``func`` and 5,000 ps in ``scan_shift``, every input driven by BUFx4_ASAP7_75t_R and every output loaded
-with 4 fF. In S8 the reference register arrives 231.0 ps after the engine's ``clk`` pin at SS, 169.4 ps
-at TT and 135.3 ps at FF (``u_rate_recovery.u_gold_sequence.work_x1[29]`` at SS). Edges are those of
-an engine at R0; at R180 the spine-facing edge is west and the chain enters on the south edge.
+with 4 fF. In S21 the reference register arrives 271.3 ps after the engine's ``clk`` pin at SS,
+197.1 ps at TT and 155.3 ps at FF (``u_list_decoder.u_llr_update.g_word[3].low_value[17]`` at SS).
+Edges are those of an engine at R0; at R180 the spine-facing edge is west and the chain enters on the
+south edge.
 
 The slack below is the worst over the eight engines at the pins that each hop drives, setup at SS and
-hold at FF, from the hop table of the flat check on the outputs of S11 and S8 (run H1); the hand-off's flat
-reports list every hop. The scan hops are constant in ``func`` and are timed in ``scan_shift``.
+hold at FF, from the hop table of the flat check on the outputs of S24 and S21 (run H3). The hand-off's
+flat reports list every hop. The scan hops are constant in ``func`` and are timed in ``scan_shift``.
 
 .. list-table::
    :header-rows: 1
@@ -502,67 +508,67 @@ reports list every hop. The scan hops are constant in ``func`` and are timed in 
      - east, M6
      - spine to engine
      - 508.6
-     - +636.6 (``u_engine_5``), +51.1 (``u_engine_3``)
+     - +633.2 (``u_engine_2``), +52.7 (``u_engine_1``)
    * - dispatch
      - ``dispatch_valid``, ``dispatch_half``, ``dispatch_desc_*``; ``engine_id`` is tied
      - east, M4
      - spine to engine
      - 508.6
-     - +79.6 (``u_engine_3``), +60.7 (``u_engine_7``)
+     - +86.6 (``u_engine_3``), +57.1 (``u_engine_6``)
    * - dispatch free
      - ``dispatch_free[1:0]``
      - east, M4
      - engine to spine
      - 508.6
-     - +487.0 (``u_engine_3``), +59.3 (``u_engine_6``)
+     - +487.2 (``u_engine_4``), +61.7 (``u_engine_1``)
    * - LLR beats
      - ``llr_valid``, ``llr_data[95:0]``, ``llr_desc_*``
      - east, M4
      - spine to engine
      - 508.6
-     - +92.9 (``u_engine_0``), +68.5 (``u_engine_3``)
+     - +113.2 (``u_engine_0``), +67.1 (``u_engine_4``)
    * - result chain
      - ``chain_out_valid``, ``chain_out_last``, ``chain_out_data[63:0]`` to the next engine's
        ``chain_in_*``
      - south edge to north edge, M5
      - engine to engine
      - 508.6
-     - +483.8 (``u_engine_3`` to ``u_engine_4``), +68.5 (``u_engine_1`` to ``u_engine_2``)
+     - +484.7 (``u_engine_3`` to ``u_engine_4``), +65.9 (``u_engine_5`` to ``u_engine_6``)
    * - chain stop
      - ``chain_in_stop`` to the previous engine's ``chain_out_stop``
      - north edge to south edge, M5
      - engine to engine
      - 508.6
-     - +622.6 (``u_engine_4`` to ``u_engine_3``), +64.2 (``u_engine_6`` to ``u_engine_5``)
+     - +545.9 (``u_engine_4`` to ``u_engine_3``), +93.6 (``u_engine_3`` to ``u_engine_2``)
    * - chain end
      - ``chain_out_*`` of ``u_engine_7`` to the DCI collector
      - south, M5
      - engine to spine
      - 508.6
-     - +688.6, +39.7
+     - +683.0, +24.3
    * - collector stop
      - the DCI collector's stop to ``chain_out_stop`` of ``u_engine_7``
      - south, M5
      - spine to engine
      - 508.6
-     - +677.8, +67.8
+     - +696.2, +71.5
    * - scan in
      - ``scan_en``, ``scan_in[1:0]`` (``scan_mode`` is constant)
      - east, M4
      - spine to engine
      - 5,000
-     - +4,167.7 (``u_engine_3``), +46.4 (``u_engine_7``)
+     - +4,150.9 (``u_engine_3``), +59.1 (``u_engine_7``)
    * - scan out
      - ``scan_out[1:0]``
      - east, M4
      - engine to spine
      - 5,000
-     - +3,993.9 (``u_engine_3``), +181.4 (``u_engine_7``)
+     - +3,986.7 (``u_engine_3``), +151.5 (``u_engine_7``)
 
 The chain hops whose clock branches split at the root (``u_engine_1`` to ``u_engine_2`` and
-``u_engine_5`` to ``u_engine_6``) keep +68.5 and +83.1 ps of hold at FF. The tightest hop is the
-chain's end into the collector, +39.7 ps of hold at FF, and the tightest setup is on the dispatch bus
-to ``u_engine_3`` (+79.6 ps) and the LLR bus to ``u_engine_0`` (+92.9 ps).
+``u_engine_5`` to ``u_engine_6``) keep +67.1 and +65.9 ps of hold at FF. The tightest hop is the
+chain's end into the collector, +24.3 ps of hold at FF, and the tightest setup is on the dispatch bus
+to ``u_engine_3`` (+86.6 ps) and the LLR bus to ``u_engine_0`` (+113.2 ps).
 
 Figures that rest on the typical-only register files
 ----------------------------------------------------
@@ -571,24 +577,29 @@ The register files (``fakeregfile_64x64``, four an engine, and ``fakeregfile_128
 have a single Liberty view, typical at 0.70 V and 25 C. It is used at every corner with a 10% derate
 (0.90 early, 1.10 late), so these figures are estimates:
 
-* every setup and hold slack on a path into or out of a register file, in S8, in the engine's Liberty
-  views and in the flat check. The worst paths of S8 in ``func`` (setup at SS, hold at FF) do not touch a
-  register file, and neither do those of S11 and the flat check;
-* the hold margin at the register files' inputs, which the view asks for at 50 ps at every corner. In S8
-  their clock pins arrive between 5.9 ps after and 20.7 ps before the engine flops' mean at SS, and
-  between 8.8 ps after and 20.7 ps before it at FF (``make report-register_file_lead``);
-* the power, because sign-off's power session reads the register files' typical view: 48.4 mW an engine
-  (S8) and 395.5 mW for the block (S11);
-* the static drop of both levels (S8, S11). S8's analysis loads each register file with the power of
+* every setup and hold slack on a path into or out of a register file, in S21, in the engine's Liberty
+  views and in the flat check. The worst paths of S21 in ``func`` (setup at SS, which ends at the test
+  enable of a path memory's clock gate, and hold at FF) do not pass through a register file, and neither
+  do those of S24 and the flat check;
+* the hold margin at the register files' inputs, which the view asks for at 50 ps at every corner. On
+  S21's engine their clock pins arrive between 60.0 ps after and 53.3 ps before the engine flops' mean
+  at SS, and between 21.1 ps after and 34.5 ps before it at FF (``make report-register_file_lead``). The
+  latest are the pins of ``u_list_decoder.g_memory[1].u_path_memory``;
+* the power, because sign-off's power session reads the register files' typical view: 22.03 mW an
+  engine (S21) and 184.62 mW for the block (S24);
+* the static drop of both levels (S21, S24). S21's analysis loads each register file with the power of
   its typical view plus the specification's estimate (1.2 mW a 64x64, 1.8 mW a 128x64), and the top's
-  takes the engines' power from S8.
+  takes the engines' power from S21.
 
 Known limits
 ------------
 
-* Sign-off's drc runs its deck on a fifth of the windows of a die. Seven draws on the top (S11's and
-  seeds 1 to 6) checked 1,273 of its 1,870 windows and sixteen on the engine (S8's and seeds 1 to 15)
-  149 of 180, with no marker beyond the rules that stock blocks break. 597 top windows, most of them
-  over the engines, and 31 engine windows were not checked.
+* Sign-off's drc runs its deck on a fifth of the windows of a die. On the top only S24's own draw has
+  run, which checked 357 of its 1,782 windows. On the engine (E13, equal to E12) S21's draw and the
+  draws with seeds 1 to 8 and 11 to 39 checked 156 of its 180 windows. No draw found a marker beyond
+  the rules that stock blocks break. 1,425 top windows and 24 engine windows were not checked. The
+  engine's 24 lie in its six westmost columns of windows, over and beside the register files.
 * LVS traced the GDS's metal and vias to the cells' pins (no device deck for the kit): 0 opens and 0
-  shorts over 36,031 nets (S11).
+  shorts over 36,366 nets (S24).
+* Release 1.1 was built in a build folder kept across working sessions. Unlike release 1.0, it has not
+  been rebuilt from a clean clone and signed off with sign-off's release bars.

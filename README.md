@@ -118,6 +118,13 @@ Open, each with its reason:
 - The gated engine's own clock skew is 29.2 ps against the 25 ps share that the plan gives it (S19;
   the specification's budget is 100 ps across both levels, and the flat check reads 47.2 ps), and its
   hold at FF is +6.8 ps.
+- The gated engine's register-file clock pins: the design plan (clock gating in the engine) accepts each
+  pin up to 10 ps after the engine flops' mean arrival, and on S21's engine the read and write clock
+  pins of `u_list_decoder.g_memory[1].u_path_memory` arrive 60.0 and 58.6 ps after it at SS and 21.1 and
+  15.5 ps after it at FF (`make report-register_file_lead` at 90a6a14; the other nine pins lead by 9.5
+  to 53.3 ps). Sign-off's hold passes at FF (+6.8 ps) with the register files' inputs repaired, but the
+  pin is outside what the plan allows. Its cause has not been looked into and the engine has not been
+  rebuilt for it.
 - The top's access to the engines' `clk` and `rst_n` pins: the top's M7 VSS strap covered the whole
   length of those 0.16 um tall M6 pins at every east (R180) engine, which left 24 markers in T13 and
   T14. A step after global routing (`flow/pdcch_decoder/engine_pins.tcl`) opens the strap over the pins

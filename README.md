@@ -121,7 +121,7 @@ Open, each with its reason:
 - The gated engine's register-file clock pins: the design plan (clock gating in the engine) accepts each
   pin up to 10 ps after the engine flops' mean arrival, and on S21's engine the read and write clock
   pins of `u_list_decoder.g_memory[1].u_path_memory` arrive 60.0 and 58.6 ps after it at SS and 21.1 and
-  15.5 ps after it at FF (`make report-register_file_lead` at 90a6a14; the other nine pins lead by 9.5
+  15.5 ps after it at FF (`make report-register_file_lead` at 90a6a14; the other eight pins lead by 9.5
   to 53.3 ps). Sign-off's hold passes at FF (+6.8 ps) with the register files' inputs repaired, but the
   pin is outside what the plan allows. Its cause has not been looked into and the engine has not been
   rebuilt for it.

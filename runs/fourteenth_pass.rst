@@ -122,3 +122,40 @@ engine's six westmost columns of windows: 15 in its four highest rows and 9 in i
 and beside its register files. A run of the flow's own KLayout deck on the whole of E13's GDS was
 stopped after 70 minutes at 20 GB, when it and the routing round together left under 1 GB of memory
 free; it has no result.
+
+H3: hand-off from S24
+---------------------
+
+``make handoff HANDOFF_SIGNOFF_RUN=S24`` at 0da68b7 (a clean tree), 4 threads: 44 files with their
+manifest. The reproduction report now reads one SDC per mode and corner; its fresh OpenSTA sessions on
+the hand-off's files give S24's figures with no difference:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup (ps)
+     - hold (ps)
+   * - func, SS
+     - +7.3
+     - +38.6
+   * - func, FF
+     - +194.6
+     - +8.5
+   * - scan_shift, SS
+     - +3,916.0
+     - +38.6
+   * - scan_shift, FF
+     - +4,290.2
+     - +8.5
+
+Its flat check gives the figures of the layout check above, and its hop table the integration notes'
+(tightest setup +86.6 ps on the dispatch bus into ``u_engine_3``, tightest hold +24.3 ps at the chain's
+end into the collector). A first build at 52f4d1f with the same figures had uncommitted edits in the
+tree, which its manifest marked, so the hand-off was built again from the committed tree.
+
+``make report-register_file_lead`` on S21's engine: the clock pins of
+``u_list_decoder.g_memory[1].u_path_memory`` arrive 60.0 ps (read) and 58.6 ps (write) after the engine
+flops' mean at SS and 21.1 and 15.5 ps after it at FF, against the design plan's acceptance of 10 ps
+after; the other eight register-file pins lead by 9.5 to 53.3 ps. Sign-off's hold is met (+6.8 ps at FF).
+The README lists it as open.

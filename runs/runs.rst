@@ -613,7 +613,7 @@ clock tree. A dash means the stage did not produce the figure.
    * - H3
      - both
      - ``make handoff HANDOFF_SIGNOFF_RUN=S24``
-     - 52f4d1f
+     - 0da68b7
      - +7.3 (hand-off SDC per corner, fresh OpenSTA)
      - 0
      - +8.5 (FF)

@@ -85,9 +85,6 @@ Open, each with its reason:
   RELEASE=1`, as S15 did for release 1.0): the engine takes about 2.2 hours and the top about 5.5 hours
   more, which no working session has held. E13 was rebuilt from RTL in an empty build folder; the top
   (T14's base run, then T15's and T16's rounds) was built in the same build folder over several sessions.
-- `doc/integration.rst` still gives release 1.0's figures (S11, S8, H1) for the outline, clock, timing
-  contract and port budgets; release 1.1's are in the table above, in runs/fourteenth_pass.rst and in
-  the hand-off's own reports (H3).
 - Sign-off's drc check runs its deck on a sample of a fifth of a die's windows. On release 1.1's top only
   S24's own draw has run (357 of 1,782 windows; no marker beyond the rules that stock blocks break, and
   852,600 markers in those 19 rules, which are not judged). On the engine (E13, equal to E12), S21's
@@ -207,8 +204,8 @@ register-file input of the engine proved equal to release 1.0 with the gates tak
 engine to GDS (E12, again as E13 from an empty build folder) and its sign-off (S19, S21 with equal
 figures), the top with the mended RTL through its ECO and eco-final (T15, S23 failing on setup alone),
 eco-final's setup round and reconnect step (T16) and its sign-off (S24: SIGNOFF PASS), the six layout
-checks on E13 and T16 (`make -k checks-layout` at 52f4d1f), and the hand-off from S24 (H3). What has
-not: the release run from a clean clone, and the integration notes' figures for release 1.1.
+checks on E13 and T16 (`make -k checks-layout` at 52f4d1f), the hand-off from S24 (H3, at 0da68b7)
+and the integration notes with its figures. What has not: the release run from a clean clone.
 
 ## Release 1.0
 
@@ -243,7 +240,7 @@ item with its figures and reason. No locked limit was found to misstate the requ
 
 `make handoff` writes the hand-off into `build/handoff` from the signed-off databases and sign-off's
 outputs, and the integration notes (`doc/integration.rst`) describe it with the outline, pins, clock,
-power, resets, scan, timing contract and port budgets (with release 1.0's figures; see Status):
+power, resets, scan, timing contract and port budgets (release 1.1's figures, from T16, S24 and H3):
 
 - engine: abstract (LEF), GDS, Liberty at SS, TT and FF, netlist and SPEF;
 - top: GDS with the engines' layout, abstract, Liberty at SS, TT and FF, netlist, SPEF and one resolved

@@ -594,10 +594,10 @@ have a single Liberty view, typical at 0.70 V and 25 C. It is used at every corn
 Known limits
 ------------
 
-* Sign-off's drc runs its deck on a fifth of the windows of a die. On the top only S24's own draw has
-  run, which checked 357 of its 1,782 windows. On the engine (E13, equal to E12) S21's draw and the
+* Sign-off's drc runs its deck on a fifth of the windows of a die. On the top S24's own draw and one
+  more (seed 1) checked 558 of its 1,782 windows. On the engine (E13, equal to E12) S21's draw and the
   draws with seeds 1 to 8 and 11 to 39 checked 156 of its 180 windows. No draw found a marker beyond
-  the rules that stock blocks break. 1,425 top windows and 24 engine windows were not checked. The
+  the rules that stock blocks break. 1,224 top windows and 24 engine windows were not checked. The
   engine's 24 lie in its six westmost columns of windows, over and beside the register files.
 * LVS traced the GDS's metal and vias to the cells' pins (no device deck for the kit): 0 opens and 0
   shorts over 36,366 nets (S24).

@@ -159,3 +159,12 @@ tree, which its manifest marked, so the hand-off was built again from the commit
 flops' mean at SS and 21.1 and 15.5 ps after it at FF, against the design plan's acceptance of 10 ps
 after; the other eight register-file pins lead by 9.5 to 53.3 ps. Sign-off's hold is met (+6.8 ps at FF).
 The README lists it as open.
+
+DRC draw on T16
+---------------
+
+``signoff run signoff/pdcch_decoder.toml --only drc --seed 1 -j 8`` on T16's GDS beside H3 (02:20 to
+03:02): PASS, no marker beyond the rules that stock blocks break (857,285 markers in those 19 rules).
+With S24's own draw it covers 558 of the top's 1,782 windows (``scripts/drc_window_cover.py``); the two
+draws share 156 windows, more than an even draw would, so sign-off's draw favours some windows. 1,224
+windows of release 1.1's top have not been checked.

@@ -85,17 +85,17 @@ Open, each with its reason:
   RELEASE=1`, as S15 did for release 1.0): the engine takes about 2.2 hours and the top about 5.5 hours
   more, which no working session has held. E13 was rebuilt from RTL in an empty build folder; the top
   (T14's base run, then T15's and T16's rounds) was built in the same build folder over several sessions.
-- Sign-off's drc check runs its deck on a sample of a fifth of a die's windows. On release 1.1's top, S24's
-  own draw and the draw with `--seed 1` pass with no marker beyond the rules that stock blocks break
-  (852,600 and 857,285 markers in those 19 rules, which are not judged); they share 156 windows and
-  together cover 558 of the 1,782, and the other 1,224 have not been checked. On the engine (E13, equal
-  to E12), S21's
-  draw and the draws with `--seed 1` to `8` and `11` to `39` all pass and cover 156 of its 180 windows;
-  the last sixteen draws added none. The 24 windows that no draw reached all lie in the engine's six
-  westmost columns of windows, 15 in its four highest rows and 9 in its three lowest, over and beside
-  the register files; sign-off's draw does not appear to pick them, and they have not been checked. A full run of the flow's KLayout deck on E13's GDS was
-  stopped after 70 minutes at 20 GB beside a routing run, with no result. On release 1.0 fourteen top
-  draws and forty engine draws covered 1,647 of 1,870 and 159 of 180 windows (runs/ninth_pass.rst).
+- Sign-off's drc check runs its deck on a sample of a fifth of a die's windows. On release 1.1's top,
+  S24's own draw and the draw with `--seed 1` pass with no marker beyond the rules that stock blocks
+  break (852,600 and 857,285 markers in those 19 rules, which are not judged); they share 156 windows
+  and together cover 558 of the 1,782, and the other 1,224 have not been checked. On the engine (E13,
+  equal to E12), S21's draw and the draws with `--seed 1` to `8` and `11` to `39` all pass and cover 156
+  of its 180 windows; the last sixteen draws added none. The 24 windows that no draw reached all lie in
+  the engine's six westmost columns of windows, 15 in its four highest rows and 9 in its three lowest,
+  over and beside the register files; sign-off's draw does not appear to pick them, and they have not
+  been checked. A full run of the flow's KLayout deck on E13's GDS was stopped after 70 minutes at 20 GB
+  beside a routing run, with no result. On release 1.0 fourteen top draws and forty engine draws covered
+  1,647 of 1,870 and 159 of 180 windows (runs/ninth_pass.rst).
 - The top's margins are thin: setup +7.3 ps at SS on `dci_ready` into the DCI collector's counter
   (release 1.0's thin path: +8.3 ps in S11), and hold +8.5 ps at FF from the DCI collector into its result
   FIFO's scan input (S24). What limits the setup path and what would raise it is in runs/ninth_pass.rst;

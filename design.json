@@ -71,7 +71,8 @@
     "inc": [],
     "data": [
       "tests/cases",
-      "tests/extra"
+      "tests/extra",
+      "tests/schedule"
     ],
     "seconds": 40,
     "plusargs": [

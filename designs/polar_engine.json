@@ -64,7 +64,8 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases",
+      "tests/schedule"
     ],
     "seconds": 40,
     "instance": "dut.u_engine_0",

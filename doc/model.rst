@@ -4,8 +4,21 @@ Reference model
 The reference model in ``model/`` is a bit-accurate Python description of the whole block. It reads
 the same register writes and CORESET buffer image as the testbench, walks the slot as the enumerator
 does, gathers each candidate's LLRs in the demapper's beats, runs the engine's rate recovery and list
-decoder, and builds the DCI output packets. It uses Python 3 and numpy only. It does not model
-cycles, so the engine number and decode cycles in a DCI header are written as 0.
+decoder, and builds the DCI output packets. It uses Python 3 and numpy only. It does not model the
+dispatch or time, so the engine number and decode cycles in a DCI header of the cases are written as 0.
+
+The decode cycles come from ``model/schedule.py`` instead, a cycle model of the engine's node schedule:
+the frozen-set walk (two indices of the reliability order a cycle until K are found) and the 24-cycle
+CRC set-up, the tree walk with the plan's rate-0 rule (a node of size 8 or more whose bits are all
+frozen is not descended), leaves of 8 bits with one step a frozen bit and two an information bit, the
+information-bit queue that a leaf waits for, a drain of 7 cycles and a final search of one path a cycle.
+A decoding that is not rejected early takes the same number of cycles whatever its LLRs, so the count
+depends on N, K, E and the rate matching alone. ``python3 model/schedule.py`` writes the table that
+the testbench reads, ``tests/schedule/decode_cycles.hex`` (one line per aggregation level code and A),
+and ``--check`` compares the committed table with the model. The cycle model follows the timing of
+the engine's RTL (engine control, frozen set, information-bit queue, CRC set-up and final search), so
+it is a second description of that timing and not an independent derivation: a fault that both share
+is not found, and a deliberate change of the schedule changes both.
 
 Modules
 -------
@@ -37,6 +50,9 @@ Modules
      - fill beats by group, copy and lane, and rate recovery from the returned beats
    * - ``decoder``
      - the list decoder of the design plan, with an optional trace of the path metrics
+   * - ``schedule``
+     - decode cycles of a decoding that ends after its final search, from the engine's node schedule,
+       and the testbench's table of them
    * - ``packets``
      - result and DCI headers, payload beats, slot-done beat and reset marker
    * - ``slot``

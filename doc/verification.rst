@@ -26,8 +26,10 @@ test:
 * The DCI receiver drives ``dci_ready`` high, at random, in long stretches, or low. It checks that a
   waiting beat stays unchanged, drops a packet in progress on a beat with bit 63 set, and requires the
   reset marker as the first beat after every core reset. It compares the DCI packets of a slot as a
-  set with the case's ``expect.hex``, with bits 31:18 of each header masked, and requires the
-  slot-done beat to match exactly and to come last.
+  set with the case's ``expect.hex``, with bits 31:18 of each header (engine and decode cycles)
+  masked, and requires the slot-done beat to match exactly and to come last. The decode cycles of
+  every DCI header must equal those that the model's node schedule gives for its aggregation level
+  and A (``tests/schedule/decode_cycles.hex``, written by ``model/schedule.py``).
 * The port checks fail a run when ``llr_req_valid`` or ``dci_valid`` is high during a core reset or
   in the first two cycles after it, when the register port is ready during either reset, when an
   AXI output changes at a core edge without ``axi_aclken``, when a response comes with no transfer
@@ -261,7 +263,9 @@ Open points
     termination check of the last information bit. The smallest metric grows only at frozen bits, and
     for every code with E = 108 L the last two information bits are adjacent, so the threshold cannot
     first be exceeded there. A CRC rejection there ends undetected, as the final search does. The
-    decode cycles drop by one, and the specification gives no exact count for them.
+    decode cycles drop by one, which the bench's comparison of every DCI header with the node schedule
+    now fails; that comparison came after this run, and the engine's mutant check has not been run
+    with it.
   - ``pointer_table`` inverts the set enable of the level-6 pointer of path 3, so that pointer takes its
     own value in the cycles around a level-6 write other than the one of its first word. No list clone
     and no read of that pointer falls into those cycles.

@@ -13,5 +13,6 @@ ci-function:
 ci-model:
 	python3 model/selftest.py
 	python3 model/gen_cases.py --check
+	python3 model/schedule.py --check
 
 ci-checks: check-four_state check-llr_latency floorplan-case

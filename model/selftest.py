@@ -7,7 +7,7 @@ if __package__ in (None, ""):
     sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
     __package__ = "model"
 
-from model import crc, decoder, enumerator, packets, polar, ratematch, registers, scrambling, tables
+from model import crc, decoder, enumerator, packets, polar, ratematch, registers, schedule, scrambling, tables
 from model.coreset import candidate_addresses
 from model.demapper import fill, recover, signed6
 
@@ -266,9 +266,22 @@ def test_overflow():
     check(sum(d.level == 1 for d in decodings) == 128, "K > E skips must not count")
 
 
+def test_schedule():
+    # The plan designs for at most 1,700 decode cycles at N = 512 and K = 164; the specification allows 1,800
+    for level in (8, 16):
+        cycles = schedule.code_cycles(140, level)
+        check(cycles <= 1700, "decode cycles %d at N = 512, K = 164, AL %d" % (cycles, level))
+    # Every N = 512 code of a DCI size up to 140 bits ends within the specification's 1,800 cycles
+    for a in range(12, 141, 8):
+        cycles = schedule.code_cycles(a, 16)
+        check(cycles <= 1800, "decode cycles %d at N = 512, A %d" % (cycles, a))
+    # Fewer information bits take fewer cycles on the same code (A = 40 against 140 at N = 512)
+    check(schedule.code_cycles(40, 8) < schedule.code_cycles(140, 8), "decode cycles grow with K")
+
+
 def main():
     tests = [test_tables, test_crc, test_interleaver_order, test_rate_matching, test_gold, test_round_trip, test_noise,
-             test_hashing, test_packets, test_fill_and_recovery, test_overflow]
+             test_hashing, test_packets, test_fill_and_recovery, test_overflow, test_schedule]
     for test in tests:
         before = len(failures)
         test()

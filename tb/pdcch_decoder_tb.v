@@ -139,6 +139,8 @@ module pdcch_decoder_tb;
   string  test_name;
   string  case_root;
   string  extra_root;                      // cases that the bench adds to the generated set
+  string  schedule_path;                   // decode cycles of the model's node schedule, by AL code and A
+  reg [11:0] schedule_cycles [0:5*256-1];
   integer seed;
   integer axi_phase;
   integer watchdog_cycles = 150000;
@@ -379,6 +381,28 @@ module pdcch_decoder_tb;
     end
   endtask
 
+  // The decode cycles that the model's node schedule gives for each code (model/schedule.py)
+  task automatic load_schedule;
+    integer file;
+    integer i;
+    begin
+      file = $fopen(schedule_path, "r");
+      if (file == 0) begin
+        fail($sformatf("missing decode cycle table %s", schedule_path));
+      end
+      $fclose(file);
+      for (i = 0; i < 5 * 256; i = i + 1) begin
+        schedule_cycles[i] = 12'hFFF;
+      end
+      $readmemh(schedule_path, schedule_cycles);
+      for (i = 0; i < 5 * 256; i = i + 1) begin
+        if (schedule_cycles[i] === 12'hFFF || ^schedule_cycles[i] === 1'bx) begin
+          fail($sformatf("decode cycle table %s has no entry %0d", schedule_path, i));
+        end
+      end
+    end
+  endtask
+
   task automatic check_dci_packet;
     integer    size;
     integer    engine;
@@ -401,6 +425,14 @@ module pdcch_decoder_tb;
       decode_cycles = packet_beat[0][28:18];
       if (decode_cycles == 0) begin
         fail($sformatf("DCI header reports zero decode cycles: %016h", packet_beat[0]));
+      end
+      // Every decoding that ends with a DCI ran to its final search, which takes the schedule's cycles
+      if (packet_beat[0][55:53] > 3'd4 || schedule_cycles[256 * packet_beat[0][55:53] + size] == 12'd0) begin
+        fail($sformatf("DCI header %016h names a code that the decode cycle table does not hold", packet_beat[0]));
+      end else if (decode_cycles != schedule_cycles[256 * packet_beat[0][55:53] + size]) begin
+        fail($sformatf("DCI header %016h reports %0d decode cycles; the node schedule gives %0d for AL %0d and A = %0d",
+                       packet_beat[0], decode_cycles, schedule_cycles[256 * packet_beat[0][55:53] + size],
+                       1 << packet_beat[0][55:53], size));
       end
       if (decode_cycles > header_cycles_max[engine]) begin
         header_cycles_max[engine] = decode_cycles;
@@ -2169,6 +2201,10 @@ module pdcch_decoder_tb;
     if (!$value$plusargs("extra=%s", extra_root)) begin
       extra_root = "tests/extra";
     end
+    if (!$value$plusargs("schedule=%s", schedule_path)) begin
+      schedule_path = "tests/schedule/decode_cycles.hex";
+    end
+    load_schedule;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end

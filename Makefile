@@ -86,6 +86,32 @@ floorplan-case:
 	python3 tests/cases/floorplan/generate.py
 	! python3 scripts/check_floorplan.py --block polar_engine tests/cases/floorplan/bad_engine.def
 
+# eco-final's setup round on a small routed block: the flow's own gcd for ASAP7, routed to its final
+# database, then flow/lib/eco.tcl with the round's settings and repair options and a margin of 150 ps,
+# which leaves every endpoint to repair. With the round's options it must end and resize; without them
+# it must stop with RSZ-0074, as the top's round did on a rebuild, so that the case keeps showing the
+# fault that the options avoid. Two threads, so that the flow repeats exactly.
+ECO_CASE_HOME    = $(CURDIR)/build/ci/eco_case
+ECO_CASE_RESULTS = $(ECO_CASE_HOME)/results/asap7/gcd/base
+ECO_CASE_LOGS    = $(ECO_CASE_HOME)/logs/asap7/gcd
+ECO_CASE = $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) NUM_CORES=2 DESIGN_CONFIG=$(FLOW_HOME)/designs/asap7/gcd/config.mk \
+           WORK_HOME=$(ECO_CASE_HOME)
+ECO_CASE_ROUND = $(ECO_CASE) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl PROJECT_ROOT=$(CURDIR) \
+                 LAYER_PARASITICS_FILE=$(FLOW_HOME)/platforms/asap7/setRC.tcl ECO_SOURCE_DIR=$(ECO_CASE_RESULTS) \
+                 ECO_SDC=$(ECO_CASE_RESULTS)/6_final.sdc CORNERS=slow 'SLOW_LIB_FILES=$$(WC_NLDM_LIB_FILES)' \
+                 ECO_MODE=func ECO_STEPS=setup SETUP_SLACK_MARGIN=150 RUN_LOG_NAME_STEM=eco
+
+.PHONY: eco-case
+eco-case:
+	rm -rf $(ECO_CASE_HOME)
+	$(ECO_CASE) finish > /dev/null
+	$(ECO_CASE_ROUND) FLOW_VARIANT=with_options $(TOP_FINAL_SETUP_REPAIR) > /dev/null
+	grep -q 'RSZ-0051' $(ECO_CASE_LOGS)/with_options/eco.log
+	! grep -q 'RSZ-0074' $(ECO_CASE_LOGS)/with_options/eco.log
+	! $(ECO_CASE_ROUND) FLOW_VARIANT=without_options > /dev/null
+	grep -q 'RSZ-0074' $(ECO_CASE_LOGS)/without_options/eco.log
+	@echo "eco-case PASS: the setup round's options resize without RSZ-0074, and the round without them stops with it"
+
 include mk/checks.mk
 include mk/ci.mk
 
@@ -274,7 +300,12 @@ $(TOP_FINAL_RESULTS)/6_final.odb $(TOP_FINAL_RESULTS)/6_final.gds &: $(TOP_ECO_R
 
 # Setup at SS in func on the routed and extracted result of the rounds above, routing only the nets it
 # touches. The routing rounds move wires and add hold buffers, and T15's sign-off (S23) read -23.8 ps
-# at SS after them (5 endpoints in the candidate enumerator), which no round had repaired.
+# at SS after them (5 endpoints in the candidate enumerator), which no round had repaired. The round
+# repairs by sizing alone (ECO_SKIP_BUFFERING, ECO_SKIP_CLONING, ECO_SKIP_PIN_SWAP), which keeps every
+# net and its extracted wires: rebuffering needs each net's global route, which a routed database can
+# lack for some pin (RSZ-0074), and a net that a buffer, a clone or a pin swap makes or changes is timed
+# without wires (flow/lib/eco.tcl).
+TOP_FINAL_SETUP_REPAIR = ECO_SKIP_BUFFERING=1 ECO_SKIP_CLONING=1 ECO_SKIP_PIN_SWAP=1
 TOP_FINAL_CLEAR_SETUP = $(TOP_FINAL_RESULTS)/6_0_final_setup.clear
 .PHONY: pdcch_decoder-final-setup
 pdcch_decoder-final-setup:
@@ -284,7 +315,7 @@ pdcch_decoder-final-setup:
 	    ECO_SOURCE_DIR=$(CURDIR)/$(TOP_FINAL_RESULTS) ECO_SDC=$(CURDIR)/constraints/pdcch_decoder.sdc \
 	    ECO_MAX_TRANSITION=300 ECO_LOCK=1 ECO_DONT_USE=1 SETUP_SLACK_MARGIN=15 \
 	    RUN_LOG_NAME_STEM=6_0_final_2_$$try CORNERS=slow ECO_MODE=func ECO_STEPS="setup" \
-	    ECO_CLEAR_FILE=$(CURDIR)/$(TOP_FINAL_CLEAR_SETUP) && break; \
+	    $(TOP_FINAL_SETUP_REPAIR) ECO_CLEAR_FILE=$(CURDIR)/$(TOP_FINAL_CLEAR_SETUP) && break; \
 	  test $$try -lt 3 && grep -q FLW-0984 $(TOP_FINAL_LOGS)/6_0_final_2_$$try.log || exit 1; \
 	done
 

@@ -91,6 +91,20 @@ takes the beat as cycle 1, as the design plan does, so the last write lands on c
 largest latency at ``u_engine_0`` or ``u_engine_7`` over N = 128 and N = 512; a run in which either size
 did not reach one of them fails.
 
+eco-final's setup round
+-----------------------
+
+``make eco-case`` (in CI) runs the flow's own ``gcd`` design for ASAP7 to its final database on two
+threads, then ``flow/lib/eco.tcl`` on it as eco-final's setup round runs on the top: one session at the
+slow corner in the functional mode on the extracted parasitics, with the round's repair options
+(``TOP_FINAL_SETUP_REPAIR`` in the Makefile: no buffering, no cloning, no pin swaps) and a margin of
+150 ps, so that every endpoint is repaired. The round must end, resize cells (RSZ-0051) and report no
+RSZ-0074. The same round without those options must stop with RSZ-0074 ("found route to 1 pins,
+expected 2" on a two-pin net of ``gcd``), the error with which the top's round stopped on a build from
+the committed files at daf78c5, so the case fails if it no longer shows that fault. It takes about
+3 minutes. With the options left empty (``make eco-case TOP_FINAL_SETUP_REPAIR=``) the case fails at its
+first round.
+
 Layout checks
 -------------
 

@@ -340,8 +340,13 @@ arrivals:
 
 #. SS, func: transition, without routing;
 #. FF, scan shift: hold with ``scan_en`` free, then the touched nets are routed;
-#. SS, func: setup to the 15 ps margin, then the touched nets are routed (``make
-   pdcch_decoder-final-setup``);
+#. SS, func: setup to the 15 ps margin by sizing alone (``ECO_SKIP_BUFFERING``, ``ECO_SKIP_CLONING``,
+   ``ECO_SKIP_PIN_SWAP``), then the touched nets are routed (``make pdcch_decoder-final-setup``).
+   Sizing keeps every net and its extracted wires. Rebuffering needs each net's global route: on a
+   build from the committed files at daf78c5 it stopped this round with RSZ-0074 at the QN net of a
+   flop of the LLR return queue, whose route did not reach one of its pins. A net that a buffer, a
+   clone or a pin swap makes or changes is timed without wires, and in T16's round a swap read 28 ps
+   of gain that the routed result did not have;
 #. the reconnect step (``make pdcch_decoder-final-reconnect``): the NAND2 ``_32030_`` of the candidate
    enumerator takes its input from ``place8946`` instead of the 63-load buffer ``place8932`` behind it,
    whose wire to it cost 86 ps at SS. The setup round could only size this path, and after two pin swaps it

@@ -15,4 +15,4 @@ ci-model:
 	python3 model/gen_cases.py --check
 	python3 model/schedule.py --check
 
-ci-checks: check-four_state check-llr_latency floorplan-case
+ci-checks: check-four_state check-llr_latency floorplan-case eco-case

@@ -270,12 +270,23 @@ if {"design" in $::env(ECO_STEPS)} {
   repair_design
 }
 # With ECO_SKIP_BUFFERING = 1 setup is repaired by sizing and swaps alone. Adding or removing a buffer
-# needs the net's global route, which the routed engine of run E10 lacked for a scan-enable fanout net
-# (RSZ-0074, 1 of 83 pins); by sizing alone the same repair reached +20 ps.
+# needs the net's global route, and a routed database can hold nets whose route misses a pin: the
+# routed engine of run E10 for a scan-enable fanout net (RSZ-0074, 1 of 83 pins; by sizing alone the
+# same repair reached +20 ps), and the top's final variant built from the committed files at daf78c5
+# for the QN net of a flop of the LLR return queue. With ECO_SKIP_CLONING = 1 no gate is cloned, since a
+# clone's new net has no extracted wires to be timed with, and with ECO_SKIP_PIN_SWAP = 1 no inputs are
+# swapped, since the swapped nets lose theirs (a swap in T16's setup round read 28 ps of gain that the
+# routed result did not have). Sizing keeps every net and its wires.
 if {"setup" in $::env(ECO_STEPS)} {
   set setup_options {}
   if {[env_var_exists_and_non_empty ECO_SKIP_BUFFERING] && $::env(ECO_SKIP_BUFFERING)} {
     lappend setup_options -skip_buffering -skip_buffer_removal
+  }
+  if {[env_var_exists_and_non_empty ECO_SKIP_CLONING] && $::env(ECO_SKIP_CLONING)} {
+    lappend setup_options -skip_gate_cloning
+  }
+  if {[env_var_exists_and_non_empty ECO_SKIP_PIN_SWAP] && $::env(ECO_SKIP_PIN_SWAP)} {
+    lappend setup_options -skip_pin_swap
   }
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose {*}$setup_options
 }

@@ -267,8 +267,9 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the lock, design, testbench and coverage checks of `signoff` at both levels (mutants at the
-top), the model's self-checks, the RTL checks, the engine flow through placement with its floorplan
-check, and `signoff run --early` on each level. The engine's flow runs beside sign-off's checks, the
+top), the model's self-checks and the check of the testbench's decode cycle table against the model,
+the RTL checks, the case of eco-final's setup round on the flow's `gcd` design (`make eco-case`), the
+engine flow through placement with its floorplan check, and `signoff run --early` on each level. The engine's flow runs beside sign-off's checks, the
 model and the RTL checks (`make -j 4`; `CI_JOBS`, 6 by default, sets sign-off's jobs), since they share
 no file. `.ci/run` installs the tools that Debian packages (Icarus, Verilator, Yosys, make, Python 3)
 with apt-get where they are missing, and stops when OpenROAD, OpenSTA or `signoff` is missing.
@@ -286,5 +287,6 @@ Other targets:
     make report-register_file_lead  # engine register files' clock lead on sign-off's routed engine
     make pictures                # layout pictures of both levels under runs/
     python3 model/gen_cases.py   # regenerate tests/cases and tests/extra from the model
+    python3 model/schedule.py    # regenerate the testbench's decode cycle table from the model's node schedule
 
 `build/` holds every result and is not committed.

@@ -251,27 +251,27 @@ Open points
     and the done flag, and the engine control reads the done flag only after a start.
   - ``crc_check`` loses the reset of ``init_parity``. The register is loaded with 0 at every start and
     read only while the CRC state initializes, which begins with a start.
-* The engine's mutant check, run on the working tree and not yet in the run records, catches 27 of 30
-  mutants (90%, bar 85%) and 18 of 20 in control logic (90%, bar 70%) with the runs above. Case
-  ``copies`` catches a Gold sequence jump bit of repetition copy 2 and case ``fourth`` a partial-sum
-  word of list path 3 that is written outside its own g pass, both survivors of the previous run. The
-  five survivors have no effect at the top's ports that the specification defines:
+* The engine's mutant check in run S25 (fifteenth pass, with the decode cycle comparison) catches 26
+  of 30 mutants (87%, bar 85%; 3 of them hang the bench) and 18 of 20 in control logic (90%, bar 70%).
+  Its four survivors:
 
   - ``list_decoder`` reports outcome 3 as 2. Outcome 3 is never produced, and the DCI output does not
     carry the outcome field of the engine header.
-  - ``engine_control`` enters the drain phase one cycle early after the last leaf, so it skips only the
-    termination check of the last information bit. The smallest metric grows only at frozen bits, and
-    for every code with E = 108 L the last two information bits are adjacent, so the threshold cannot
-    first be exceeded there. A CRC rejection there ends undetected, as the final search does. The
-    decode cycles drop by one, which the bench's comparison of every DCI header with the node schedule
-    now fails; that comparison came after this run, and the engine's mutant check has not been run
-    with it.
+  - ``engine_control`` enters the drain phase in the cycle in which the last leaf closes, one cycle
+    early, without clearing the drain counter, which no reset clears either. After any drain the
+    counter stands at 7 and wraps, so the drain lasts one cycle longer and the decoding ends in the
+    same cycle as without the mutant; the leaf's last steps and the termination check of its last
+    information bit fall in the drain, where neither can act later than it would have. Only an
+    engine's first decoding after power-up differs, by 1 to 7 cycles, unless the counter happens to
+    start at 7: sign-off's runs start from a random state (seed 1) in which the bench passes, and a
+    run of the same bench from a start of zeros fails on the decode cycles ("reports 871 decode
+    cycles; the node schedule gives 872"). No bench can fix the power-up state.
   - ``pointer_table`` inverts the set enable of the level-6 pointer of path 3, so that pointer takes its
     own value in the cycles around a level-6 write other than the one of its first word. No list clone
     and no read of that pointer falls into those cycles.
-  - ``crc_check`` loses the reset of its payload register, which is cleared at the start of every
-    decoding and read only with a result, and ``chain_stage`` loses the reset of ``chain_out_valid``,
-    whose extra cycle of valid reaches a next hop that is in reset as well.
+  - ``partial_sum``: the clock gate of level 7, word 12 compares the word index with bit 2 inverted,
+    so that word's register takes the sums of word 8 and never its own. Why no run shows it has not
+    been analysed; it is a survivor to answer with a better test.
 * The stall run holds 73 DCI packets of case ``dense_repetition`` in one slot, 39 of them with three
   or four beats, so the stop reaches every hop (DR-6). The bench cannot see from the ports how deep the
   stop went.

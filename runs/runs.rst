@@ -620,10 +620,41 @@ clock tree. A dash means the stage did not produce the figure.
      - \-
      - \-
      - 44 files; reproduction with no difference from S24; flat check +7.3 and +6.4; worst hops +86.6 (setup) and +24.3 (hold)
+   * - E14
+     - polar_engine
+     - RTL to GDS from the committed files in an empty build folder
+     - daf78c5
+     - +14.3 (flow, base)
+     - 0
+     - \-
+     - 0
+     - 0 after detailed routing and after the ECO
+     - equal to E13 by sign-off's figures (S25)
+   * - S25
+     - polar_engine
+     - ``make polar_engine-signoff NUM_CORES=5`` on E14, with the decode cycle comparison
+     - d296327
+     - +15.3
+     - 0
+     - +6.8 (FF)
+     - \-
+     - 0 beyond stock rules
+     - **SIGNOFF PASS, 28 checks**; the 14 recorded figures equal S21's; mutants 26 of 30 and 18 of 20
+   * - T17
+     - pdcch_decoder
+     - base flow from the committed files on E14's views (synthesis to finish)
+     - d296327
+     - -32.9 (flow, both corners in one session)
+     - -150.4
+     - \-
+     - 0
+     - 0 after 7 iterations (97 min)
+     - global route -3.9 ps, no overflow; the engine pin step's first base run; ECO, eco-final and sign-off not run
 
 Records: ``engine_first_synthesis.rst`` (E1 to E5), ``top_first_placement.rst`` (T1, T2), ``mutants_first.rst`` (M1),
 ``mutants_second.rst`` (M2), ``engine_first_route.rst`` (E6, S1), ``top_first_route.rst`` (T3, T4),
 ``second_pass.rst`` (E8, S4, T5), ``third_pass.rst`` (E9, S5, S6, T5 trials, T6), ``fourth_pass.rst`` (T7, S7, T8), ``fifth_pass.rst`` (S8, T9, T10), ``sixth_pass.rst`` (T11, S9, T11 final), ``seventh_pass.rst`` (S10, S11, flat timing), ``eighth_pass.rst`` (S12, drc draws), ``ninth_pass.rst`` (S13, S14, H1, S15, H2, margins, drc draws), ``tenth_pass.rst`` (S16, E10, S17, T12: clock gating), ``eleventh_pass.rst`` (pin access, register names, outline; E11, E12, S18, S19, T13), ``twelfth_pass.rst``
 (register port order, LLR return matching; S20, E13, S21, S22, T14, pin trial), ``thirteenth_pass.rst``
 (the engines' clock and reset pins; T15, S23, the setup round, engine drc draws), ``fourteenth_pass.rst``
-(setup on the routed top; T16, S24, layout checks, H3, engine drc draws).
+(setup on the routed top; T16, S24, layout checks, H3, engine drc draws), ``fifteenth_pass.rst``
+(a rebuild from the committed files, decode cycles at the ports; E14, S25, T17).

@@ -10,16 +10,21 @@ placed eight times, with one 128x64 channel buffer and four 64x64 path memories 
 
 ![Routed top (T16, release 1.1, signed off in S24): the H-tree in red, the register trees in orange and the top's own cells in grey, over the eight engine outlines](runs/pdcch_decoder_route.png)
 
-Release 1.1 is signed off at both levels: the engine gates its register files' clocks and ten register
-groups (`doc/plan.rst`, clock gating in the engine), and the top's register port and LLR return queue
+Release 1.1 is signed off at both levels on the databases below (the top's is not yet rebuilt from the
+committed files): the engine gates its register files' clocks and ten register groups (`doc/plan.rst`,
+clock gating in the engine), and the top's register port and LLR return queue
 follow the interface specification's rules for the order of accepted writes and for outstanding
 requests (RTL at ae989e5). The gated engine (E13, rebuilt from RTL on an outline derived again for
 53%) gives SIGNOFF PASS with 28 checks at 22.0 mW (S21, the same figures as S19 on E12). The top with
 the mended RTL on that engine (T16) gives SIGNOFF PASS with 29 checks (S24 at 52f4d1f): setup +7.3 ps at
 SS, hold +8.5 ps at FF, 184.6 mW against the design plan's target of 220 mW (release 1.0: 395.5 mW). All six
-layout checks pass on these databases, and the hand-off was built from S24 (H3). Both levels were built
-in a build folder kept across working sessions; the release run from a clean clone, which made release
-1.0, has not been made for 1.1. See Release 1.1 below.
+layout checks pass on these databases, and the hand-off was built from S24 (H3). The engine is rebuilt
+from the committed files: E14, built in an empty build folder, gives S25 with S21's figures. The top is
+not: T16's base stage is T14's, routed before the step after global routing that opens the power strap
+over the engines' clock and reset pins, and a build of daf78c5 from a clean checkout took another path
+and stopped in eco-final's setup round with RSZ-0074, with no sign-off of the top. That round now
+repairs by sizing alone (d296327); the top's rebuild with it (T17) has been through its base flow
+only, so S24's figures in runs/signoff.csv stand for T16 alone. See Release 1.1 below and runs/fifteenth_pass.rst.
 
 Release 1.0 (commit 7bbb5a3): both levels rebuilt from RTL in a clean clone with an empty build folder
 and signed off with sign-off's release bars (run S15): SIGNOFF PASS for the engine (29 checks) and the
@@ -55,11 +60,11 @@ runs/ninth_pass.rst and in the Release 1.0 section.
 | hold buffers | under 8% of cell area per level | engine 3.29%, top 4.71% | `check-hold_buffer_share` on E13 and T16 |
 | static IR drop | 3% per rail; we split it 0.5% engine, 2.5% top | engine 0.20%; top 0.82% VDD, 0.80% VSS | S19, S24 |
 | LLR return latency | at most 8 cycles | 8 at N = 128 and 512, every engine | `check-llr_latency`, 52f4d1f |
-| decode cycles, N = 512, K = 164 | at most 1,800 | 1,624 | testbench workload run; S24 |
+| decode cycles, N = 512, K = 164 | at most 1,800 | 1,624; every DCI header of every run equals the model's node schedule | testbench workload run; S24, S25 |
 | slot cycles, workload case (48, 24 and 8 decodings at AL 4, 8 and 16) | at most 18,500 with an adjacent demodulator; at T = 40 the 8 credits carry at most one beat in 5 cycles, so the case's 3,456 beats need at least 17,280 (design plan, decode schedule) | 14,491 with returns within 4 cycles, 17,822 with returns within 1 to 40 | testbench workload run with `+latency_max=4` and `40`, ae989e5; S24 |
 | cells | about 183,000 (engine 21,000 planned, top 15,000) | engine 49,114 synthesized (limit 63,000), top 30,070 (limit 45,000) | S19, S24 |
 | power | design plan (clock gating in the engine): block at most 220 mW, engine at most 26 mW | engine 22.03 mW, block 184.62 mW, at SS on the workload run | S19, S24 |
-| mutants | 85% and 70% | top 29 of 30 and 19 of 20; engine 26 of 30 and 18 of 20 | S24, S19 |
+| mutants | 85% and 70% | top 29 of 30 and 19 of 20; engine 26 of 30 and 18 of 20 | S24, S19; S25 and `make ci-function` at 7f257ff with the decode cycle comparison: the same counts |
 | coverage, lines and branches | 90% | top 99.68% and 99.27%; engine 99.79% and 99.17% | S24, S19 |
 
 Runs are listed in [runs/runs.rst](runs/runs.rst), each with its record. Pictures of the routed engine
@@ -81,10 +86,17 @@ T16), the six layout checks and the three RTL checks passing on them, and the ha
 
 Open, each with its reason:
 
-- Release 1.1 has not been rebuilt from a clean clone with an empty build folder (`make signoff
-  RELEASE=1`, as S15 did for release 1.0): the engine takes about 2.2 hours and the top about 5.5 hours
-  more, which no working session has held. E13 was rebuilt from RTL in an empty build folder; the top
-  (T14's base run, then T15's and T16's rounds) was built in the same build folder over several sessions.
+- The top of release 1.1 has not been rebuilt from the committed files, and `make signoff` from a clean
+  checkout has not yet given a sign-off of it. A build of daf78c5 stopped in eco-final's setup round
+  (RSZ-0074 at the QN net of `u_llr_return_queue.descriptor_read[1]`); that round now repairs by sizing
+  alone, and `make eco-case` in CI shows the error and the mend on the flow's `gcd`. The rebuild T17 at
+  d296327 ran its base flow to GDS (global route -3.9 ps with no overflow, detailed routing to 0
+  markers, the flow's two-corner final report -32.85 ps). Its ECO, eco-final (with the setup round as
+  mended) and sign-off have not run, so whether the mended round meets setup there, and S24's figures
+  for a rebuilt top, are not known. The engine (E14, S25) rebuilds exactly; the release run (`make signoff RELEASE=1` from a clean
+  clone) takes about 8 hours, more than a working session.
+- The ECO's setup round on the base database (variant `eco`, round 1) still rebuffers, and can stop with
+  RSZ-0074 as eco-final's did; it passed on T15 and on the build of daf78c5.
 - Sign-off's drc check runs its deck on a sample of a fifth of a die's windows. On release 1.1's top,
   S24's own draw and the draw with `--seed 1` pass with no marker beyond the rules that stock blocks
   break (852,600 and 857,285 markers in those 19 rules, which are not judged); they share 156 windows
@@ -100,13 +112,13 @@ Open, each with its reason:
   (release 1.0's thin path: +8.3 ps in S11), and hold +8.5 ps at FF from the DCI collector into its result
   FIFO's scan input (S24). What limits the setup path and what would raise it is in runs/ninth_pass.rst;
   that fix has not been taken in, and it needs the top routed again.
-- eco-final's setup round (`make pdcch_decoder-final-setup`) reported +15.5 ps before routing, but its
-  routed result read -15.3 ps; one pin swap in its log gave 28 ps, which points to nets timed without
-  their wires after the swap, and this was not traced further. The path was mended by the reconnect
+- eco-final's setup round (`make pdcch_decoder-final-setup`) on T15 reported +15.5 ps before routing,
+  but its routed result read -15.3 ps; one pin swap in its log gave 28 ps, which points to nets timed
+  without their wires after the swap. The round now sizes only. The path was mended by the reconnect
   step (`make pdcch_decoder-final-reconnect`, runs/fourteenth_pass.rst), which names one pin and one
-  driver of T16's netlist. A rebuild whose earlier stages name their cells differently stops there
-  with FLW-976, or, where the names still stand on one buffer chain, makes a move that keeps the logic
-  but may not help timing.
+  driver of T16's netlist. On T17's placement the two cells stand on the same buffer chain as in T16,
+  but a rebuild whose later stages change that chain stops there with FLW-976, and where the chain
+  stands the move keeps the logic but may not help timing.
 - The flow's own final report at the top, whose session loads every corner, reads -14.67 ps at SS on a
   path from `u_axi_lite_slave.access_addr[3]` into `u_control_registers.access_rdata[14]`, which
   sign-off (S24) and a slow-corner session on the same database and parasitics time as met. The flow
@@ -128,11 +140,11 @@ Open, each with its reason:
   length of those 0.16 um tall M6 pins at every east (R180) engine, which left 24 markers in T13 and
   T14. A step after global routing (`flow/pdcch_decoder/engine_pins.tcl`) opens the strap over the pins
   and keeps the router to an M7 drop inside them; every routing round of T15 and T16 ended with 0
-  markers, and S24's drc draw and ir check pass with the four openings (runs/thirteenth_pass.rst). T15's
-  base database was routed before the step existed (T14's, whose markers the ECO's full reroute
-  removed), so the step has not yet run in a base flow from global routing. `scripts/pin_trial.tcl`, the
-  routing trial that proved the step, is outside the flow and CI; it runs at d351fff on T14's
-  `5_1_grt.odb`.
+  markers, and S24's drc draw and ir check pass with the four openings (runs/thirteenth_pass.rst). In a
+  base flow from global routing the step first ran in T17 (d296327): detailed routing ended with 0
+  markers after 7 iterations in 97 minutes, where T14's base, routed before the step existed, kept 24
+  after 64. T17 has not been signed off. `scripts/pin_trial.tcl`, the routing trial that proved the
+  step, is outside the flow and CI; it runs at d351fff on T14's `5_1_grt.odb`.
 - The engine's placement check (`make polar_engine-check`, run in CI) reads 50.0% utilization on E12's
   outline (50.014% on E12's placement, and on E13's, which equals it), at the lower edge of its 53 +- 3
   window: the outline is sized for 53.5% after hold repair, and the final database reads 53.3% (S19). A
@@ -165,9 +177,9 @@ Open, each with its reason:
 ## Release 1.1
 
 The change, its measurements and its review are in the plan's section on clock gating and in the design
-review (DR-22 to DR-27); the runs are in runs/tenth_pass.rst to runs/fourteenth_pass.rst.
+review (DR-22 to DR-27); the runs are in runs/tenth_pass.rst to runs/fifteenth_pass.rst.
 
-| figure | release 1.0 (S16, a rebuild at fb80757) | E10 (S17) | E12 (S19, signed off; E13 and S21 equal) |
+| figure | release 1.0 (S16, a rebuild at fb80757) | E10 (S17) | E12 (S19, signed off; E13 with S21 and E14 with S25 equal) |
 |---|---|---|---|
 | engine power at SS, workload run | 48.39 mW | 21.94 mW | 22.03 mW (goal at most 26 mW) |
 | by group: macro, clock, sequential, combinational | 33.76, 6.42, 5.90, 2.32 mW | 12.00, 4.36, 3.61, 1.97 mW | 12.00, 4.40, 3.60, 2.03 mW |
@@ -207,7 +219,10 @@ engine to GDS (E12, again as E13 from an empty build folder) and its sign-off (S
 figures), the top with the mended RTL through its ECO and eco-final (T15, S23 failing on setup alone),
 eco-final's setup round and reconnect step (T16) and its sign-off (S24: SIGNOFF PASS), the six layout
 checks on E13 and T16 (`make -k checks-layout` at 52f4d1f), the hand-off from S24 (H3, at 0da68b7)
-and the integration notes with its figures. What has not: the release run from a clean clone.
+and the integration notes with its figures, and the engine from the committed files in an empty build
+folder (E14) with its sign-off (S25, SIGNOFF PASS with S21's figures; the bench now compares every DCI
+header's decode cycles with the model's node schedule). What has not: the top from the committed files
+past its base flow (T17), and the release run from a clean clone.
 
 ## Release 1.0
 

@@ -650,6 +650,37 @@ clock tree. A dash means the stage did not produce the figure.
      - 0
      - 0 after 7 iterations (97 min)
      - global route -3.9 ps, no overflow; the engine pin step's first base run; ECO, eco-final and sign-off not run
+   * - E15
+     - polar_engine
+     - RTL to GDS from the committed files in an empty build folder (``make NUM_CORES=8 pdcch_decoder-eco``, engine stages)
+     - cc75eed
+     - +14.3 (flow, base), +26.8 after the ECO
+     - 0
+     - \-
+     - 0
+     - 0 after detailed routing (96 min) and after the ECO (80 min)
+     - equal to E14 by the flow's and sign-off's figures (S26)
+   * - S26
+     - polar_engine
+     - ``make polar_engine-signoff NUM_CORES=5`` on E15
+     - cc75eed
+     - +15.3
+     - 0
+     - +6.8 (FF)
+     - \-
+     - 0 in 36 windows
+     - **SIGNOFF PASS, 28 checks**; the 14 recorded figures equal S21's and S25's
+   * - T18
+     - pdcch_decoder
+     - base flow from the committed files on E15's views, stopped in detailed routing's first iteration
+     - cc75eed
+     - -3.9 (global route, SS)
+     - \-
+     - \-
+     - 0
+     - stopped at 60% of iteration 0 (5,276 markers)
+     - equal to T17 to global routing; detailed routing, ECO, eco-final and sign-off not run
+
 
 Records: ``engine_first_synthesis.rst`` (E1 to E5), ``top_first_placement.rst`` (T1, T2), ``mutants_first.rst`` (M1),
 ``mutants_second.rst`` (M2), ``engine_first_route.rst`` (E6, S1), ``top_first_route.rst`` (T3, T4),
@@ -657,4 +688,5 @@ Records: ``engine_first_synthesis.rst`` (E1 to E5), ``top_first_placement.rst`` 
 (register port order, LLR return matching; S20, E13, S21, S22, T14, pin trial), ``thirteenth_pass.rst``
 (the engines' clock and reset pins; T15, S23, the setup round, engine drc draws), ``fourteenth_pass.rst``
 (setup on the routed top; T16, S24, layout checks, H3, engine drc draws), ``fifteenth_pass.rst``
-(a rebuild from the committed files, decode cycles at the ports; E14, S25, T17).
+(a rebuild from the committed files, decode cycles at the ports; E14, S25, T17), ``sixteenth_pass.rst``
+(the engine rebuilt again, the top to global routing; E15, S26, T18).

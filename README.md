@@ -19,12 +19,14 @@ requests (RTL at ae989e5). The gated engine (E13, rebuilt from RTL on an outline
 the mended RTL on that engine (T16) gives SIGNOFF PASS with 29 checks (S24 at 52f4d1f): setup +7.3 ps at
 SS, hold +8.5 ps at FF, 184.6 mW against the design plan's target of 220 mW (release 1.0: 395.5 mW). All six
 layout checks pass on these databases, and the hand-off was built from S24 (H3). The engine is rebuilt
-from the committed files: E14, built in an empty build folder, gives S25 with S21's figures. The top is
+from the committed files: E14 and E15, each built in an empty build folder, give S25 and S26 with S21's
+figures. The top is
 not: T16's base stage is T14's, routed before the step after global routing that opens the power strap
 over the engines' clock and reset pins, and a build of daf78c5 from a clean checkout took another path
 and stopped in eco-final's setup round with RSZ-0074, with no sign-off of the top. That round now
-repairs by sizing alone (d296327); the top's rebuild with it (T17) has been through its base flow
-only, so S24's figures in runs/signoff.csv stand for T16 alone. See Release 1.1 below and runs/fifteenth_pass.rst.
+repairs by sizing alone (d296327); the top's rebuilds with it have been through the base flow only
+(T17) and to global routing (T18), so S24's figures in runs/signoff.csv stand for T16 alone. See
+Release 1.1 below, runs/fifteenth_pass.rst and runs/sixteenth_pass.rst.
 
 Release 1.0 (commit 7bbb5a3): both levels rebuilt from RTL in a clean clone with an empty build folder
 and signed off with sign-off's release bars (run S15): SIGNOFF PASS for the engine (29 checks) and the
@@ -93,8 +95,11 @@ Open, each with its reason:
   d296327 ran its base flow to GDS (global route -3.9 ps with no overflow, detailed routing to 0
   markers, the flow's two-corner final report -32.85 ps). Its ECO, eco-final (with the setup round as
   mended) and sign-off have not run, so whether the mended round meets setup there, and S24's figures
-  for a rebuilt top, are not known. The engine (E14, S25) rebuilds exactly; the release run (`make signoff RELEASE=1` from a clean
-  clone) takes about 8 hours, more than a working session.
+  for a rebuilt top, are not known. T18 at cc75eed repeated T17 to global routing and was stopped in
+  detailed routing. The engine (E14, S25; E15, S26) rebuilds exactly. `make signoff` from an empty build
+  folder routes the top five times and takes more than a working session at 8 threads: E14's engine
+  stages took 2 hours and E15's 4 hours 14 minutes on two machines of the same kind, and T17's base flow
+  125 minutes.
 - The ECO's setup round on the base database (variant `eco`, round 1) still rebuffers, and can stop with
   RSZ-0074 as eco-final's did; it passed on T15 and on the build of daf78c5.
 - Sign-off's drc check runs its deck on a sample of a fifth of a die's windows. On release 1.1's top,
@@ -177,7 +182,7 @@ Open, each with its reason:
 ## Release 1.1
 
 The change, its measurements and its review are in the plan's section on clock gating and in the design
-review (DR-22 to DR-27); the runs are in runs/tenth_pass.rst to runs/fifteenth_pass.rst.
+review (DR-22 to DR-27); the runs are in runs/tenth_pass.rst to runs/sixteenth_pass.rst.
 
 | figure | release 1.0 (S16, a rebuild at fb80757) | E10 (S17) | E12 (S19, signed off; E13 with S21 and E14 with S25 equal) |
 |---|---|---|---|
@@ -220,9 +225,9 @@ figures), the top with the mended RTL through its ECO and eco-final (T15, S23 fa
 eco-final's setup round and reconnect step (T16) and its sign-off (S24: SIGNOFF PASS), the six layout
 checks on E13 and T16 (`make -k checks-layout` at 52f4d1f), the hand-off from S24 (H3, at 0da68b7)
 and the integration notes with its figures, and the engine from the committed files in an empty build
-folder (E14) with its sign-off (S25, SIGNOFF PASS with S21's figures; the bench now compares every DCI
-header's decode cycles with the model's node schedule). What has not: the top from the committed files
-past its base flow (T17), and the release run from a clean clone.
+folder (E14, and again E15) with its sign-off (S25 and S26, SIGNOFF PASS with S21's figures; the bench
+now compares every DCI header's decode cycles with the model's node schedule). What has not: the top
+from the committed files past its base flow (T17, T18), and the release run from a clean clone.
 
 ## Release 1.0
 
